@@ -292,7 +292,7 @@ south slices are placed MX, so that their port edge faces north.
        links, credits), about 1,080 tracks on M4 and M6 over 30 um
      - 30 um
    * - slice outline
-     - width equals height plus half the spine, so the engine stays 2:1
+     - 2:1 needs 4W + 36 = 2(2H + 30), so the width is the height plus 6 um
      - 120 x 114 um
    * - engine outline
      - 4 x 120 + 3 x 12 by 2 x 114 + 30
