@@ -1,7 +1,7 @@
 // Sizes and constants shared by the engine top and its blocks.
 package spmv_pkg;
 
-  localparam int LANES = 4;                         // equals the spmv_slice default
+  localparam int LANES = 3;                         // equals the spmv_slice default
   localparam int SLICES = 8;
   localparam int COLUMNS = SLICES / 2;
 

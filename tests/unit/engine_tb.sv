@@ -391,7 +391,7 @@ module engine_tb;
     // Register file
     expect_read(12'h000, 32'h5350_4D56, OKAY, "ID");
     expect_read(12'h003, 32'h5350_4D56, OKAY, "ID with address bits 1:0 set");
-    expect_read(12'h004, 32'h0000_0084, OKAY, "CONFIG");
+    expect_read(12'h004, 32'h0000_0080 | spmv_pkg::LANES, OKAY, "CONFIG");
     expect_read(12'h008, 32'h0, OKAY, "CONTROL");
     expect_read(12'h00C, 32'h0, OKAY, "ROW_BASE after reset");
     expect_read(12'h010, 32'h0, OKAY, "STATUS when idle");
