@@ -30,6 +30,7 @@ module engine_frontier
 
   logic              ready_q;
   logic              accept;
+  logic              accept_end_q;        // the counter takes the port handshake a cycle late
   logic              accept_end;
 
   logic              ingress_valid_q;
@@ -126,13 +127,15 @@ module engine_frontier
       level_open_q <= 1'b0;
       level_count_q <= 6'd0;
       levels_accepted <= 16'd0;
+      accept_end_q <= 1'b0;
       row_base_copy <= 20'd0;
     end else begin
       if (accept) begin
         level_open_q <= ~accept_end;
       end
       level_count_q <= level_count_next;
-      levels_accepted <= levels_accepted + {15'b0, accept_end};
+      accept_end_q <= accept_end;
+      levels_accepted <= levels_accepted + {15'b0, accept_end_q};
       if (level_start && !engine_busy) begin
         row_base_copy <= row_base;
       end

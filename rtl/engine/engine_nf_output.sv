@@ -28,6 +28,8 @@ module engine_nf_output
   logic [63:0] word;
   logic        accept;
   logic        take;
+  logic        take_q;                             // the counters take the port handshake a cycle late
+  logic        take_last_q;
   logic        load_main;
 
   // VERTEX ID
@@ -67,13 +69,17 @@ module engine_nf_output
   // COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      take_q <= 1'b0;
+      take_last_q <= 1'b0;
       level_sent <= 1'b0;
       levels_completed <= 16'd0;
       vertices <= 32'd0;
     end else begin
+      take_q <= take;
+      take_last_q <= nf_tlast;
       level_sent <= take & nf_tlast;
-      levels_completed <= levels_completed + {15'b0, take & nf_tlast};
-      vertices <= vertices + {31'b0, take & ~nf_tlast};
+      levels_completed <= levels_completed + {15'b0, take_q & take_last_q};
+      vertices <= vertices + {31'b0, take_q & ~take_last_q};
     end
   end
 
