@@ -24,7 +24,8 @@ Clocks and resets
      - out
      - ``core_clk`` divided by two inside the block (high for 471.5 ps of every
        1,886 ps). The AXI4-Lite master runs on it. It stops while the core is in
-       reset.
+       reset. Because the divider has a synchronous reset, one more rising edge
+       can come at the first ``core_clk`` edge after ``core_rst_n`` is asserted.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
@@ -181,14 +182,17 @@ Port rules across interfaces
   written in the target slice and that slice's column prefetch is refilled. Then
   both ports may accept again.
 * While the engine is idle, at most one of ``fr_tready`` and ``tl_tready`` is
-  high in any cycle, and the two take turns each cycle, so a frontier beat and
-  the first beat of a tile packet never transfer together. The port that
-  transfers first wins and holds the other off as stated above.
+  high in any cycle, and the two take turns each cycle whether or not the other
+  port has a beat, so a frontier beat and the first beat of a tile packet never
+  transfer together. The port that transfers first wins and holds the other off
+  as stated above. A packet with ``tl_tuser`` 3 counts as a packet in progress.
 * No port accepts a transfer while the logic behind it is in reset. ``fr_tready``,
   ``tl_tready`` and ``nf_tvalid`` fall as soon as ``core_rst_n`` is asserted,
   without waiting for a clock edge, and stay low after its release until every
-  slice has left reset. The AXI4-Lite ready and valid outputs fall as soon as
-  either reset is asserted.
+  slice has left reset, which is 8 ``core_clk`` edges after the release. The
+  AXI4-Lite ready and valid outputs fall as soon as either reset is asserted,
+  and stay low until the second ``lite_clk_out`` edge after both resets are
+  released.
 
 AXI4-Lite slave (``axil_``, south edge, on ``lite_clk_out``)
 ------------------------------------------------------------
@@ -301,7 +305,9 @@ progress. It uses that copy for every level accepted before it is idle again,
 so levels that overlap share one base. A ``ROW_BASE`` write that completes in
 the same cycle as that first beat is accepted with OKAY, and the level uses the
 value from before the write. A ``CLEAR`` that completes in the same cycle as a
-level's first beat takes effect before that level.
+level's first beat takes effect before that level. A ``CLEAR`` that completes in
+the same cycle as the first beat of a tile packet takes effect before the
+packet, so a visited bitmap loaded by that packet is kept.
 
 Resets
 ------

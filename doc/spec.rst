@@ -371,8 +371,8 @@ Credit and FIFO depths
        keep one beat a cycle
    * - tile FIFO and credits
      - 4
-     - tile-load speed is not a target; a column-table beat takes four cycles
-       to write anyway
+     - tile-load speed is not a target, and a column-table beat takes four
+       cycles to write anyway
    * - bank write FIFOs
      - 8
      - at least ``LANES``, so a group whose products all fall in one bank can
@@ -380,3 +380,15 @@ Credit and FIFO depths
    * - next-frontier credits and first-level node FIFOs
      - 8
      - covers the credit loop between a slice and its first-level node
+
+Tile-load time
+~~~~~~~~~~~~~~
+
+A column-table beat takes four writes at the table's single address, so a
+column-table packet of 64 beats takes at least 256 cycles. Row-index beats are
+written in one cycle each, and four credits over a credit loop of about 12
+cycles to a column-3 slice limit them to about one beat in three cycles, about
+384 cycles for 128 beats. A visited-bitmap packet takes a few cycles, and each
+packet ends with a wait for the last credit, about 12 cycles. A whole tile for
+eight slices therefore takes about 5,500 cycles (5.2 us at 1.06 GHz). This is an
+estimate from the credit loop, not a measured figure.
