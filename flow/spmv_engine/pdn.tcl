@@ -1,0 +1,44 @@
+source flow/spmv_engine/setup.tcl
+source flow/lib/common.tcl
+
+load_stage floorplan $slow_corner
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE RAILS AND TOP MESH
+# The engine is fed from its M9 straps. In the spine M7 runs north to south at 10.8 um, so that its
+# via stacks down to the rails leave M4 and M6 open for the spine buses. M8 and M9 carry no signals
+# and run at 5.4 um and 10.8 um.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's default V8 array breaks the wire rules of the kit, so the cuts are spread to 0.114 um.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE PINS
+# Over each slice M7 runs at 2.7 um. The grid analysis draws a slice's current from the middle of each
+# of its M6 pin straps, and at 10.8 um that alone took 3.7% of the supply, against the top's share of
+# 2.0%. V6 cuts are spread to 0.078 um because pdngen's default array breaks the V6 spacing rule.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.7
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
