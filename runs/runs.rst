@@ -1,0 +1,55 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - spmv_slice, LANES 4
+     - placement
+     - +18.3
+     - 0
+     - -10.4 (ideal clock)
+     - not routed
+     - not routed
+     - 5,780
+   * - r02
+     - spmv_slice, LANES 3
+     - placement
+     - +117.7
+     - 0
+     - -10.3 (ideal clock)
+     - not routed
+     - not routed
+     - 5,251
+   * - r03a
+     - spmv_engine, LANES 4
+     - placement
+     - -216
+     - -3,100
+     -
+     - not routed
+     - not routed
+     -
+   * - r03
+     - spmv_engine, LANES 3
+     - placement
+     - +8.1
+     - 0
+     - +29.4 (ideal clock)
+     - not routed
+     - not routed
+     - 4,862
+
+Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
+uncertainty. The records are ``r01_first_synthesis.rst``,
+``r02_slice_placement.rst`` and ``r03_engine_placement.rst``.
