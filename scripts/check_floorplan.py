@@ -13,6 +13,9 @@ except ImportError:
     odb = None
 
 EDGE_TOLERANCE = 0.001
+# A macro may sit up to one M4 pitch below the north edge, where the floorplan moves it so that its
+# pins land on the M4 tracks. No row fits in such a gap, so the macro still counts as flush.
+FLUSH_TOLERANCE = 0.048
 UTILIZATION_TOLERANCE = 0.01
 
 
@@ -195,7 +198,7 @@ def judge(placed, start, settings):
             fail(f"{name}: outside the die")
         touching = {side for side, gap in (("west", macro["box"][0] - die[0]), ("east", die[2] - macro["box"][2]),
                                            ("south", macro["box"][1] - die[1]), ("north", die[3] - macro["box"][3]))
-                    if abs(gap) < EDGE_TOLERANCE}
+                    if -EDGE_TOLERANCE < gap < FLUSH_TOLERANCE}
         if not touching & {"west", "north", "east"}:
             fail(f"{name}: not flush with the west, north or east edge")
         if "south" in touching:

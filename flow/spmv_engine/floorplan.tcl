@@ -11,18 +11,22 @@ set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $slice_master]
 set slice_width [microns [$master getWidth]]
 set slice_height [microns [$master getHeight]]
-set slice_span [expr {4 * $slice_width + 3 * $column_channel}]
-set spine [expr {max($min_spine, $slice_span / 2 - 2 * $slice_height)}]
-set die_height [expr {2 * $slice_height + $spine}]
-set margin [expr {max(0.0, $die_height - $slice_span / 2)}]
-set die_width [expr {$slice_span + 2 * $margin}]
-
-# The outline is rounded up to whole rows and sites, so that the slices stand flush with the core edges.
 set site [[[ord::get_db] findMaster $tap_cell] getSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
-set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+
+# Column positions sit on a 0.108 um grid, two sites and three M3 tracks, because place_macro snaps a
+# block's pins onto the tracks. Off that grid the snap widened a channel past 12 um by 6 nm.
+set column_grid 0.108
+set column_pitch [expr {floor(($slice_width + $column_channel) / $column_grid + 1e-6) * $column_grid}]
+set slice_span [expr {3 * $column_pitch + $slice_width}]
+set spine [expr {max($min_spine, $slice_span / 2 - 2 * $slice_height)}]
+
+# The height is rounded up to whole rows, so that the slices stand flush with the core edges.
+set die_height [expr {ceil((2 * $slice_height + $spine) / $row_height - 1e-6) * $row_height}]
+set margin [expr {max(0.0, $die_height - $slice_span / 2)}]
+set margin [expr {floor($margin / $column_grid + 1e-6) * $column_grid}]
+set die_width [expr {ceil(($slice_span + 2 * $margin) / $site_width - 1e-6) * $site_width}]
 puts [format "slice %.3f x %.3f um, spine %.3f um, margin %.3f um, engine %.3f x %.3f um" \
   $slice_width $slice_height $spine $margin $die_width $die_height]
 
@@ -40,7 +44,7 @@ foreach inst [slice_instances] {
     error "cannot tell the slice index of [$inst getName]"
   }
   lappend indices $index
-  set x [expr {$margin + ($index / 2) * ($slice_width + $column_channel)}]
+  set x [expr {$margin + ($index / 2) * $column_pitch}]
   if {$index % 2 == 0} {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $slice_height}]] \
       -orientation R0

@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+
+# Insertion caps from the core_clk pin and skew over every flop of both levels, in ps
+INSERTION_LIMIT = {"core_clk": 595.0, "lite_clk": 714.0}
+SKEW_LIMIT = 100.0
+
+# ASAP7's clock gate gives its falling arc a condition on ENA and SE. With either held at 1 by case
+# analysis, OpenSTA then passes no rising edge and the gated flops lose their clock, so the session
+# reads a copy of the sequential Liberty without that condition.
+GATE_CONDITION = re.compile(r'(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";')
+
+
+def fail(message):
+    sys.exit(f"flat_timing: {message}")
+
+
+def netlist_facts(paths):
+    vts, macros = set(), set()
+    for path in paths:
+        with open(path, errors="replace") as stream:
+            text = stream.read()
+        vts.update(re.findall(r"\b\w+_ASAP7_75t_(SL|L|R)\b", text))
+        macros.update(re.findall(r"^\s*(fakeram7_\w+)\s", text, re.M))
+    return sorted(vts), sorted(macros)
+
+
+def mended_copy(path, folder):
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    text, count = GATE_CONDITION.subn(r"\1", text)
+    if not count:
+        return path
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(path))
+    with open(copy, "w") as stream:
+        stream.write(text)
+    return copy
+
+
+def liberty(kit, corner, vts, macros, folder):
+    libs = []
+    for vt in vts:
+        for family in FAMILIES:
+            found = sorted(glob.glob(f"{kit}/lib/NLDM/asap7sc7p5t_{family}_{vt}VT_{corner}_nldm_*"))
+            if not found:
+                fail(f"no {family} Liberty for {vt}VT at {corner} in {kit}")
+            libs.append(mended_copy(found[0], folder) if family == "SEQ" else found[0])
+    for macro in macros:
+        path = f"{kit}/lib/NLDM/{macro}.lib"
+        if not os.path.exists(path):
+            fail(f"no Liberty for {macro} in {kit}")
+        libs.append(path)
+    return libs
+
+
+def run_session(args, mode, corner, libs):
+    folder = os.path.join(args.out, f"{mode}_{corner}")
+    os.makedirs(folder, exist_ok=True)
+    results = os.path.join(folder, "results.txt")
+    if os.path.exists(results):
+        os.remove(results)
+    environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, FLAT_LIBS=" ".join(libs),
+                       SLICE_NETLIST=args.slice_netlist, ENGINE_NETLIST=args.engine_netlist,
+                       SLICE_SPEF=args.slice_spef.format(corner=corner), ENGINE_SPEF=args.engine_spef.format(corner=corner),
+                       FLAT_SDC=args.sdc, FLAT_RESULTS=results, FLAT_REPORTS=folder)
+    # sta reads its command file as it runs, so each session gets a copy that a later edit cannot change.
+    script = shutil.copy(os.path.join(HERE, "flat_timing.tcl"), folder)
+    log = os.path.join(folder, "sta.log")
+    with open(log, "w") as stream:
+        code = subprocess.run(["sta", "-no_init", "-exit", script],
+                              env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
+    figures = {"clocks": {}, "macros": {}}
+    if os.path.exists(results):
+        with open(results) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] in (["clock"], ["macros"]):
+                    group = "clocks" if words[0] == "clock" else "macros"
+                    figures[group][words[1]] = dict(zip(words[2::2], words[3::2]))
+                elif len(words) == 2:
+                    figures[words[0]] = float(words[1])
+    return mode, corner, code, log, figures
+
+
+def judge(mode, corner, code, log, figures):
+    problems = []
+    needed = ("unannotated_loaded", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "flops", "unclocked_flops")
+    missing = [key for key in needed if key not in figures]
+    if code != 0 or missing:
+        with open(log, errors="replace") as stream:
+            tail = [line.rstrip() for line in stream if re.match(r"(Error|\[ERROR)", line)][-3:]
+        problems.append(f"sta exited with {code} and left out {', '.join(missing) or 'nothing'}; see {log}")
+        problems.extend(tail)
+        return [f"{mode} {corner}: {problem}" for problem in problems]
+    if figures["unannotated_loaded"]:
+        problems.append(f"{int(figures['unannotated_loaded'])} loaded nets have no parasitics")
+    for check in ("setup", "hold"):
+        if figures[f"{check}_wns_ps"] < 0:
+            problems.append(f"{check} slack {figures[f'{check}_wns_ps']:.1f} ps, TNS {figures[f'{check}_tns_ps']:.1f} ps")
+    if figures["unclocked_flops"]:
+        problems.append(f"{int(figures['unclocked_flops'])} of {int(figures['flops'])} flops have no clock")
+    for name in INSERTION_LIMIT:
+        if name not in figures["clocks"]:
+            problems.append(f"no flop is clocked by {name}")
+    for name, fields in figures["clocks"].items():
+        latest, earliest = float(fields["max_ps"]), float(fields["min_ps"])
+        if name not in INSERTION_LIMIT:
+            problems.append(f"{fields['flops']} flops on {name}, which has no insertion limit")
+            continue
+        if latest > INSERTION_LIMIT[name]:
+            problems.append(f"{name} insertion {latest:.1f} ps at {fields['max_pin']}, limit {INSERTION_LIMIT[name]:.0f}")
+        if latest - earliest > SKEW_LIMIT:
+            problems.append(f"{name} skew {latest - earliest:.1f} ps ({fields['min_pin']} to {fields['max_pin']}), "
+                            f"limit {SKEW_LIMIT:.0f}")
+    return [f"{mode} {corner}: {problem}" for problem in problems]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="flat timing, insertion delay and skew of the engine with its eight slices")
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--engine-netlist", required=True)
+    parser.add_argument("--slice-spef", required=True, help="path, {corner} is replaced by SS, FF or TT")
+    parser.add_argument("--engine-spef", required=True, help="path, {corner} is replaced by SS, FF or TT")
+    parser.add_argument("--sdc", default="constraints/spmv_engine.sdc")
+    parser.add_argument("--kit", default="build/kit/asap7")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF", "TT"])
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread and about 8 GB each")
+    args = parser.parse_args()
+
+    needed = [args.slice_netlist, args.engine_netlist, args.sdc]
+    for corner in args.corners:
+        needed += [args.slice_spef.format(corner=corner), args.engine_spef.format(corner=corner)]
+    absent = [path for path in dict.fromkeys(needed) if not os.path.isfile(path)]
+    if absent:
+        fail("missing " + ", ".join(absent))
+
+    vts, macros = netlist_facts([args.slice_netlist, args.engine_netlist])
+    if not vts:
+        fail("no ASAP7 cell found in the netlists")
+    sessions = []
+    for corner in args.corners:
+        libs = liberty(args.kit, corner, vts, macros, os.path.join(args.out, "liberty", corner))
+        sessions += [(mode, corner, libs) for mode in args.modes]
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda session: run_session(args, *session), sessions))
+
+    print(f"{'mode':6} {'corner':6} {'setup WNS ps':>14} {'setup TNS ps':>14} {'hold WNS ps':>14} {'hold TNS ps':>14}")
+    for mode, corner, _, _, figures in outcomes:
+        values = [figures.get(key) for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")]
+        print(f"{mode:6} {corner:6} " + " ".join(f"{value:>14.1f}" if value is not None else f"{'-':>14}" for value in values))
+    print()
+    print(f"{'mode':6} {'corner':6} {'clock':9} {'flops':>7} {'insertion ps':>13} {'earliest ps':>12} {'skew ps':>10} "
+          f"{'SRAM clk ps':>12}")
+    for mode, corner, _, _, figures in outcomes:
+        for name, fields in sorted(figures["clocks"].items()):
+            latest, earliest = float(fields["max_ps"]), float(fields["min_ps"])
+            sram = figures["macros"].get(name, {}).get("max_ps", "-")
+            print(f"{mode:6} {corner:6} {name:9} {fields['flops']:>7} {latest:>13.1f} {earliest:>12.1f} "
+                  f"{latest - earliest:>10.1f} {sram:>12}")
+    print()
+
+    problems = [problem for outcome in outcomes for problem in judge(*outcome)]
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print(f"flat_timing: {len(outcomes)} sessions, {'FAIL' if problems else 'PASS'} ({len(problems)} findings)")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,134 @@
+set results [open $::env(FLAT_RESULTS) w]
+sta::set_thread_count 1
+set start [clock seconds]
+proc elapsed {step} {
+  puts "flat_timing: $step after [expr {[clock seconds] - $::start}] s"
+}
+
+# LIBRARIES
+suppress_msg 1212
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# NETLISTS
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(ENGINE_NETLIST)
+link_design spmv_engine
+elapsed linked
+
+# PARASITICS
+# A flat layout may write '|' as the SPEF divider, because '/' is then part of the names.
+proc read_parasitics {file args} {
+  set divider /
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $stream
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+
+read_parasitics $::env(ENGINE_SPEF)
+set slices [get_cells -filter "ref_name == spmv_slice"]
+if {[llength $slices] != 8} {
+  error "expected 8 spmv_slice instances in the engine netlist, found [llength $slices]"
+}
+foreach slice $slices {
+  read_parasitics $::env(SLICE_SPEF) -path [get_full_name $slice]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [sta::redirect_string_end]
+set loaded_unannotated 0
+foreach line [split $unannotated \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found*" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded_unannotated
+    puts "unannotated: $name"
+  }
+}
+puts $results "unannotated_loaded $loaded_unannotated"
+elapsed annotated
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# The slice constraints derate the single-corner SRAM views by 10%. The engine constraints never see
+# those cells, so the flat session applies the same derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+set_propagated_clock [all_clocks]
+elapsed constrained
+
+# SLACK
+foreach {side name} {max setup min hold} {
+  puts $results "${name}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]"
+  puts $results "${name}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
+}
+set reports $::env(FLAT_REPORTS)
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
+elapsed timed
+
+# INSERTION DELAY AND SKEW
+# Latency is the late arrival of the active edge at each flop's clock pin, less the clock's own edge
+# time, so lite_clk counts from the core_clk pin through the clock gate. core_clk also reaches the
+# flops behind the gate, and they count in the lite_clk domain only. ASAP7 flops named DFFL or SDFL
+# capture on the falling edge. SRAM clock pins are reported apart and left out of the limits.
+set flops 0
+set domains {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[string match *_ASAP7_75t_* $cell] ? "flops" : "macros"}]
+  if {$kind eq "flops"} {
+    incr flops
+  }
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set clock [lindex $clocks 0]
+  foreach candidate $clocks {
+    if {[get_property $candidate is_generated]} {
+      set clock $candidate
+    }
+  }
+  set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+  set delay [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
+  dict lappend domains "$kind [get_name $clock]" [list $delay [get_full_name $pin]]
+}
+
+set clocked 0
+dict for {key entries} $domains {
+  lassign $key kind name
+  set entries [lsort -real -index 0 $entries]
+  lassign [lindex $entries 0] earliest earliest_pin
+  lassign [lindex $entries end] latest latest_pin
+  if {$kind eq "flops"} {
+    incr clocked [llength $entries]
+    puts $results [format "clock %s flops %d max_ps %.1f min_ps %.1f max_pin %s min_pin %s" $name [llength $entries] \
+      $latest $earliest $latest_pin $earliest_pin]
+  } else {
+    puts $results [format "macros %s max_ps %.1f max_pin %s" $name $latest $latest_pin]
+  }
+}
+puts $results "flops $flops"
+puts $results "unclocked_flops [expr {$flops - $clocked}]"
+close $results
+elapsed done
