@@ -27,25 +27,25 @@ handshake and count one cycle later. Nothing else in the top failed.
      - LANES = 3, counters registered
    * - worst setup slack, func, SS
      - -216 ps
-     - +8.1 ps
+     - +15.6 ps
    * - TNS
      - -3.1 ns
      - 0
    * - worst setup slack, shift
      -
-     - +802.6 ps
+     - +802.8 ps
    * - hold (ideal clock)
      -
-     - +29.4 ps
+     - +29.0 ps
    * - cells (placed, with taps)
      -
-     - 33,980
+     - 32,689 (1,270 of them taps)
    * - SLVT share
      -
      - 8.1%
    * - outline (um)
      -
-     - 565.5 x 283.0
+     - 565.9 x 283.0
 
 The worst path is now ``u_nf_output.main_valid_q`` through its reset gate and
 about eight repeaters to the ``nf_tvalid`` pin, because the reset gate sits
@@ -57,3 +57,11 @@ over the slices brought it to 1.06% on VDD and 0.85% on VSS, against the top's
 2.0% share. The early sign-off (lock, taps, sdc, constrained, exceptions) passed.
 
 .. image:: spmv_engine_place_spine.png
+
+A first placement on this floorplan had channels of 12.006, 11.970 and 12.006 um,
+because ``place_macro`` snaps a block's pins onto the M3 tracks and the column
+pitch was not on that grid. The columns now stand on a 0.108 um grid (two sites,
+three M3 tracks), which gives three channels of 11.934 um, and
+``scripts/check_engine_floorplan.py`` passes: outline 565.866 x 282.960 um
+(1.9998:1), spine 30.24 um, 331 pins west, 67 east and 144 south. The figures in
+the table are from this placement.

@@ -43,12 +43,12 @@ Runs
    * - r03
      - spmv_engine, LANES 3
      - placement
-     - +8.1
+     - +15.6
      - 0
-     - +29.4 (ideal clock)
+     - +29.0 (ideal clock)
      - not routed
      - not routed
-     - 4,862
+     - 4,859
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
 uncertainty. The records are ``r01_first_synthesis.rst``,

@@ -19,13 +19,13 @@ clock trees, routing and the whole sign-off run are the next work.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core_clk at SS, placed slice (ideal clock) | 943 ps, slack at least -47 ps at this stage | +117.7 ps, TNS 0 | r02 |
-| core_clk at SS, placed engine top (ideal clock) | 943 ps, slack at least -47 ps at this stage | +7.6 ps, TNS 0 | r03 |
+| core_clk at SS, placed engine top (ideal clock) | 943 ps, slack at least -47 ps at this stage | +15.6 ps, TNS 0 | r03 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
 | Lane rate, level of new rows (record only) |  | 1.000 | bench `test=workload` |
 | Slice cells (estimate 26,000; locked ceiling 52,000) |  | 37,630 synthesized at LANES = 3 | r01, r02 |
-| Top cells (estimate 16,000; locked ceiling 32,000) |  | 32,408 placed | r03 |
-| Engine outline | 2:1 | 565.5 x 283.0 um | r03 |
+| Top cells (estimate 16,000; locked ceiling 32,000) |  | 30,006 synthesized, 32,689 placed with taps | r03 |
+| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r03 |
 | Slice utilization at start | 53% | 53% on 132.4 x 126.4 um | r02 |
 | SLVT share | at most 35% of cells | 6.0% slice, 8.1% top (placed) | r02, r03 |
 | 256x64 macro instances | none | none | `make check-256x64` |
