@@ -102,3 +102,16 @@ check-256x64:
 	$(PYTHON) scripts/check_no_256x64.py $(SLICE)
 
 include flow/spmv_engine/engine.mk
+include signoff.mk
+
+# MODEL, CASES AND CI
+.PHONY: cases fourstate ci
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+fourstate:
+	tests/fourstate/run.sh
+
+ci:
+	bash scripts/ci.sh
