@@ -16,7 +16,31 @@
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "spmv_engine_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/clock_gate.sv",
+      "rtl/engine/spmv_pkg.sv",
+      "rtl/engine/engine_clocking.sv",
+      "rtl/engine/engine_frontier.sv",
+      "rtl/engine/engine_tile_load.sv",
+      "rtl/engine/engine_spine.sv",
+      "rtl/engine/engine_fifo.sv",
+      "rtl/engine/engine_merge_node.sv",
+      "rtl/engine/engine_merge_tree.sv",
+      "rtl/engine/engine_nf_output.sv",
+      "rtl/engine/engine_slice_counters.sv",
+      "rtl/engine/engine_control.sv",
+      "rtl/engine/spmv_engine.sv",
+      "tb/spmv_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload", "+test=probe", "+test=review_levels", "+test=review_control", "+test=review_resets", "+test=resets", "+test=errors", "+test=random +seed=1", "+test=random +seed=2"]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": ["fakeram7_256x32", "fakeram7_128x64"],

@@ -45,5 +45,11 @@ load_ff = 5
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "plain flops are swapped for scan flops right after synthesis, and the chains are stitched after placement"
+stage = "layout"
+reason = "flops are swapped for scan flops on scan_en after synthesis, and the four chains from scan_in to scan_out are stitched by location after placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["pm_products[2]"]
+reason = "with LANES = 3 at most three products enter the sort network, so bit 2 of the count is always low"
