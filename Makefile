@@ -85,6 +85,65 @@ $(SLICE)/place.odb: $(SLICE)/stamps/place.stamp
 	$(SLICE_FLOW) $(OPENROAD) -log $(SLICE)/logs/place.log flow/lib/place.tcl
 	$(SLICE_FLOW) STAGE=place SIGNOFF_MODE=func $(OPENROAD) -log $(SLICE)/logs/place_func.log flow/lib/report_timing.tcl
 
+# SLICE BACK END
+
+.PHONY: slice-scan slice-clock slice-route slice-gds slice-views slice-final slice-signoff
+
+slice-scan: $(SLICE)/scan.odb
+slice-clock: $(SLICE)/clock.odb
+slice-route: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/views/spmv_slice.lef
+slice-final: slice-gds slice-views
+
+$(SLICE)/stamps/scan.stamp: $(SLICE)/place.odb FORCE
+	@$(STAMP) $@ $(SLICE)/place.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/scan.tcl flow/lib/scan_chains.tcl
+
+$(SLICE)/scan.odb: $(SLICE)/stamps/scan.stamp
+	$(SLICE_FLOW) $(OPENROAD) -log $(SLICE)/logs/scan.log flow/spmv_slice/scan.tcl
+
+$(SLICE)/stamps/clock.stamp: $(SLICE)/scan.odb FORCE
+	@$(STAMP) $@ $(SLICE)/scan.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/clock.tcl flow/lib/corners.tcl
+
+$(SLICE)/clock.odb: $(SLICE)/stamps/clock.stamp
+	$(SLICE_FLOW) $(OPENROAD) -log $(SLICE)/logs/clock.log flow/spmv_slice/clock.tcl
+
+$(SLICE)/stamps/route.stamp: $(SLICE)/clock.odb FORCE
+	@$(STAMP) $@ $(SLICE)/clock.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/route.tcl flow/lib/corners.tcl
+
+$(SLICE)/final.odb: $(SLICE)/stamps/route.stamp
+	$(SLICE_FLOW) $(OPENROAD) -log $(SLICE)/logs/route.log flow/spmv_slice/route.tcl
+
+# The GDS keeps the standard cells as instances of the kit's layouts. The SRAMs have no layout
+# and stay empty. The LEF paths in the layer technology count from the DEF's folder.
+SLICE_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_256x32.lef $(KIT)/lef/fakeram7_128x64.lef
+SLICE_GDS_CELLS := $(abspath $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds)
+
+$(SLICE)/stamps/gds.stamp: $(SLICE)/final.odb FORCE
+	@$(STAMP) $@ $(SLICE)/final.def $(SLICE_GDS_LEFS) $(SLICE_GDS_CELLS) $(KIT)/KLayout/asap7.lyt
+
+$(SLICE)/final.gds: $(SLICE)/stamps/gds.stamp
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(SLICE)/klayout.lyt --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE)
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=spmv_slice \
+	  -rd in_def=$(abspath $(SLICE))/final.def -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(SLICE))/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/logs/gds.log 2>&1 || (tail -20 $(SLICE)/logs/gds.log; exit 1)
+	$(PYTHON) scripts/check_no_256x64.py $(SLICE)
+
+# One session a corner, because with several corners loaded every view gets the slow clock-to-output.
+$(SLICE)/stamps/views.stamp: $(SLICE)/final.odb FORCE
+	@$(STAMP) $@ $(SLICE)/final.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/views.tcl
+
+$(SLICE)/views/spmv_slice.lef: $(SLICE)/stamps/views.stamp
+	for corner in SS TT FF; do \
+	  $(SLICE_FLOW) CORNER=$$corner $(OPENROAD) -log $(SLICE)/logs/views_$$corner.log flow/spmv_slice/views.tcl || exit 1; \
+	done
+
+slice-signoff: $(SLICE)/final.gds
+	signoff run signoff/spmv_slice.toml -j $(THREADS) --out $(BUILD)/signoff/spmv_slice
+
 # SLICE CHECKS
 
 .PHONY: ci-slice early-slice check-256x64

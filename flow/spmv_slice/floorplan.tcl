@@ -24,12 +24,37 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $por
 source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# SRAM PIN TRACKS
+# fakeram pins are 24 nm squares on M4. With the macro's origin half an M4 pitch off the
+# track grid, as the outline's 0.27 um steps put it, the detailed router found no path into
+# some of them (DRT-0255). Every macro is therefore moved down onto a y where its pins sit
+# on the M4 tracks.
+proc on_pin_tracks {master y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M4]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set low [expr {round($y * $dbu) - ($origin - $center)}]
+  return [expr {double($origin - $center + ($low / $pitch) * $pitch) / $dbu}]
+}
+
 # ROW-INDEX STORE
 # Four 128x64 macros stand in a column in the north-west corner, mirrored so that their
-# pins face east toward the fetch logic.
-set y $height
+# pins face east toward the fetch logic. They are kept 0.96 um apart, because rd_out[0] lies
+# 48 nm above the macro's lower edge, and against the obstruction of an abutting macro below
+# it breaks the M4 spacing rule whatever the router does.
+set stack_gap 0.96
+set y [expr {$height + $stack_gap}]
 foreach inst [find_macros fakeram7_128x64 $row_index_macros] {
-  set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
+  set y [on_pin_tracks [$inst getMaster] [expr {$y - $stack_gap - [microns [[$inst getMaster] getHeight]]}]]
   place_sram $inst 0 $y MY $pin_channel
 }
 
@@ -45,7 +70,7 @@ set x $width
 foreach inst [lreverse $north_row] {
   set master [$inst getMaster]
   set x [expr {$x - [microns [$master getWidth]]}]
-  place_sram $inst $x [expr {$height - [microns [$master getHeight]]}] R0 $pin_channel
+  place_sram $inst $x [on_pin_tracks $master [expr {$height - [microns [$master getHeight]]}]] R0 $pin_channel
   set x [expr {$x - $pin_channel}]
 }
 

@@ -1,0 +1,69 @@
+source flow/spmv_slice/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+
+set corners {SS FF}
+set ::clock_tree_built 1
+load_stage_corners clock $corners
+file mkdir $::work/reports
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $::work/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_timing $::work/reports/global_route_timing_before_repair.txt $corners
+
+# REPAIR AFTER GLOBAL ROUTE
+# Routed wires take a few ps of hold margin at FF, so hold is repaired again on the global routes.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::work/reports/congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $::work/reports/global_route_timing.txt $corners
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $::work/reports/global_route_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  >> $::work/reports/global_route_paths.txt
+write_db $::work/global_route.odb
+write_guides $::work/route.guide
+
+# DETAILED ROUTE
+detailed_route -output_drc $::work/reports/route_drc.rpt -verbose 1
+write_db $::work/detailed_route.odb
+
+# ANTENNAS
+# The ASAP7 technology LEF carries no antenna rules, so this is expected to find nothing.
+if {[check_antennas -report_file $::work/reports/antenna.txt]} {
+  repair_antennas
+  detailed_route -output_drc $::work/reports/route_drc.rpt -verbose 1
+  check_antennas -report_file $::work/reports/antenna.txt
+}
+
+# FILL
+# Each Vt takes fill of its own flavor.
+set fill_cells {}
+foreach vt $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# SAVE
+write_db $::work/final.odb
+write_def $::work/final.def
+write_verilog $::work/final.v
+
+# REPORTS
+report_cells $::work/reports/final_cells.txt
+estimate_parasitics -global_routing
+report_corner_timing $::work/reports/route_timing_estimate.txt $corners
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::work/final.png
