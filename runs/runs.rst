@@ -50,6 +50,16 @@ Runs
      - not routed
      - 4,859
 
+   * - r04
+     - spmv_slice, LANES 3
+     - routed, GDS
+     - +26.1
+     - 0
+     - +1.4 (FF, extracted)
+     - 0
+     - 0 router markers
+     - 5,488
+
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
 uncertainty. The records are ``r01_first_synthesis.rst``,
 ``r02_slice_placement.rst`` and ``r03_engine_placement.rst``.
