@@ -136,23 +136,24 @@ Second review
      - serious
      - ``fr_tready`` is low from a packet's first beat until its last beat is
        written and the prefetch refilled; while idle the two ports take turns
-     - ``test=review_control`` (frontier offered during a load, and both
-       offered together)
+     - ``test=review_levels`` (frontier offered during a load, and both
+       offered together); every run checks that the two readies are never
+       high together
    * - R16
      - The top-level IR check would see the slices without their SRAM load.
      - serious
      - none needed in the design. The top's drop check counts each slice copy
        at the power of the slice's own whole run, which includes 2.5 mW per
        SRAM, and the levels check fails the top unless that run passed.
-     - whole ``signoff`` run of ``spmv_engine`` (not run yet)
+     - whole ``signoff`` run of ``spmv_engine``, which has not been run yet
    * - R17
      - A merge node refuses beat B while the slice, which sees ``nf_ready`` a
        cycle late, counts B as taken, and the vertex is lost.
      - serious
      - ``nf_ready`` replaced by an ``nf_credit`` return, 8 credits, 8-entry
        first-level FIFOs
-     - ``test=random`` runs with random ``nf_tready`` stalls; every vertex is
-       checked against the model
+     - ``test=review_levels`` (random ``nf_tready`` stalls) and the two
+       ``test=random`` runs; every vertex is checked against the model
    * - R18
      - After a core reset the ports open while the column-0 slices are still
        in reset, and the first beat is lost there.
@@ -168,3 +169,11 @@ Second review
      - the copy is taken when the engine goes from idle to busy and serves
        every level accepted until it is idle again
      - ``test=review_control`` (lite reset with two levels in flight)
+
+Each serious case above was also checked against a fault planted in a scratch
+copy of the RTL, and the run named in the table failed on it. Three plants
+passed every run, because their effect cannot be seen at the engine's ports: a
+load that ends without waiting for the slice's busy flag, a load that ends when
+the last beat leaves the top, and stream ports that open three cycles early.
+In each case the per-column pipeline still delivers the first frontier beat
+after the table write or the slice's reset, so no port shows a difference.
