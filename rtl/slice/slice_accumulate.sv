@@ -350,10 +350,11 @@ module slice_accumulate #(parameter int LANES = 4) (
   assign load_segment = scanning && segment_found && (!work_any || (send_row && !work_more));
 
   // A segment moves whole into the work register, so its next bits are cleared at once.
+  // The mask is decoded per segment because a variable part-select write here comes out
+  // of Yosys as a shift by a negative offset, which Verilator evaluates as zero.
   always_comb begin
-    segment_clear = '0;
-    if (load_segment) begin
-      segment_clear[{lowest_segment, 6'd0} +: 64] = '1;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      segment_clear[segment*64 +: 64] = {64{load_segment && lowest_segment == 3'(segment)}};
     end
   end
 
