@@ -58,8 +58,10 @@ Extracted timing, one corner a session, functional mode:
 
 Hold at FF has only 1.4 ps of margin, and flat timing at the engine can read a
 few picoseconds worse, so the slice's hold margin is to be raised before the
-engine is closed. The insertion figure includes about 45 ps of the modelled port
-driver. The whole ``signoff run`` of this database was started, and its result
-is recorded separately once it ends.
+engine is closed. The RTL of this layout predates the fix of the drain's
+segment-clear mask, so the slice is to be rebuilt before its sign-off run. The
+insertion figure includes about 45 ps of the modelled port
+driver. A whole ``signoff run`` of this database was started but did not finish, so
+no sign-off figure is quoted here.
 
 .. image:: spmv_slice_final.png

@@ -11,8 +11,10 @@ AXI4-Lite on a divided clock.
 
 ![Placed spmv_slice](runs/spmv_slice_place.png)
 
-The design is **not signed off**. Both levels are placed on their floorplans; the
-clock trees, routing and the whole sign-off run are the next work.
+The design is **not signed off**. Both levels are placed on their floorplans, and
+the slice is routed to GDS with its clock tree and scan chains (r04). The engine's
+clock tree and routing, and a whole `signoff run` at each level, are the next
+work.
 
 ## Targets and results
 
@@ -29,7 +31,11 @@ clock trees, routing and the whole sign-off run are the next work.
 | Slice utilization at start | 53% | 53% on 132.4 x 126.4 um | r02 |
 | SLVT share | at most 35% of cells | 6.0% slice, 8.1% top (placed) | r02, r03 |
 | 256x64 macro instances | none | none | `make check-256x64` |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet (no clock tree, no routing) | |
+| Slice insertion delay at SS, port to flop | at most 250 ps inside a slice | 183 to 249 ps | r04 |
+| Slice skew at SS | at most 100 ps | 66 ps | r04 |
+| Slice routed, extracted: setup at SS, hold at FF | not negative | +26.1 ps, +1.4 ps | r04 |
+| Slice routing | no overflow, no marker | 0 and 0 | r04 |
+| Flat insertion and skew over both levels, IR drop, DRC, LVS | see the specification | not measured yet (the engine has no clock tree or routing) | |
 
 Figures that rest on the SRAM views are estimates, because the kit's fakeram
 Liberty is characterized at one typical point.
@@ -48,6 +54,8 @@ fetched.
 | `.ci/run` | the test command: specification lock, design, bench and mutants at the engine, the bench on the slice configuration, the four-state reset check, the slice flow through global placement with its floorplan and scan checks, engine synthesis, and early sign-off of both levels |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the withdrawn 256x64 macro |
 | `make slice-place`, `make engine-place` | synthesis, floorplan, power grid and placement of each level |
+| `make slice-route slice-gds slice-views` | the slice's scan chains, clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff-scripts` | the project's own checks of what `signoff` does not measure (flat timing, insertion and skew, outline and pin edges, Vt mix, scan shift, clock-path slew, no 256x64 instance, four-state reset) |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output of `spmv_engine` is unknown after reset |
 
