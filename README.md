@@ -31,6 +31,8 @@ work.
 | Slice utilization at start | 53% | 53% on 132.4 x 126.4 um | r02 |
 | SLVT share | at most 35% of cells | 6.0% slice, 8.1% top (placed) | r02, r03 |
 | 256x64 macro instances | none | none | `make check-256x64` |
+| Mutants caught, all / control logic | at least 85% / 70% | 76.7% (23 of 30) / 85% (17 of 20), listed in `signoff/pending` | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | not run yet | |
 | Slice insertion delay at SS, port to flop | at most 250 ps inside a slice | 183 to 249 ps | r04 |
 | Slice skew at SS | at most 100 ps | 66 ps | r04 |
 | Slice routed, extracted: setup at SS, hold at FF | not negative | +26.1 ps, +1.4 ps | r04 |
@@ -51,7 +53,7 @@ fetched.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: specification lock, design, bench and mutants at the engine, the bench on the slice configuration, the four-state reset check, the slice flow through global placement with its floorplan and scan checks, engine synthesis, and early sign-off of both levels |
+| `make ci` | the test command, which `.ci/run` calls after installing what it needs: specification lock, design, bench and mutants at the engine, the bench on the slice configuration, the generated cases against `tests/cases`, the four-state reset check, the slice flow through global placement with its floorplan and scan checks, engine synthesis, and early sign-off of both levels |
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the withdrawn 256x64 macro |
 | `make slice-place`, `make engine-place` | synthesis, floorplan, power grid and placement of each level |
 | `make slice-route slice-gds slice-views` | the slice's scan chains, clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
