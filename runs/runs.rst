@@ -61,5 +61,5 @@ Runs
      - 5,488
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. The records are ``r01_first_synthesis.rst``,
-``r02_slice_placement.rst`` and ``r03_engine_placement.rst``.
+uncertainty. Each run has a record beside this table (``r01`` to ``r04``), and
+``r05_mutants.rst`` records the first mutant runs.
