@@ -18,7 +18,10 @@ report_corner_timing $::work/reports/global_route_timing_before_repair.txt $corn
 # REPAIR AFTER GLOBAL ROUTE
 # Routed wires take a few ps of hold margin at FF, so hold is repaired again on the global routes.
 global_route -start_incremental
-repair_design
+# The global-route estimate reads under the extracted slew: in r09 the loads of one wire-dominated
+# net ended at 0.329 ns against the 0.32 ns limit at FF, and on the engine the extracted slews ran up
+# to 14% above the estimate. The margin covers that gap, so such nets are split here.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 # The hold delay cells (HB*) are barred by the platform's *xp* pattern. They are freed for hold repair
 # alone, because with BUF cells only the repair ran out of buffers at a 20 ps margin.
