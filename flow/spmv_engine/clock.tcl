@@ -33,6 +33,63 @@ foreach iterm [$core_net getITerms] {
   }
 }
 
+# The tree is built with one root for the clock gate and one for the registers. The register roots
+# are the top roots whose trees do not hold the gate.
+set lite_root [$clock_gate_inst findITerm CLK]
+while {[$lite_root getNet] ne $core_net} {
+  set lite_root [[[[$lite_root getNet] getFirstOutput] getInst] findITerm A]
+}
+set core_roots {}
+foreach iterm $top_roots {
+  if {$iterm ne $lite_root} {
+    lappend core_roots $iterm
+  }
+}
+
+# SYNCHRONIZER LEAVES
+# The reset synchronizers are fixed beside the clock root, and the tree clusters them with flops
+# elsewhere: in r09 their leaf buffer (BUFx8, 21 sinks) stood away from them, and 17.7 ps of wire at
+# TT took three of their clock pins to 69.8 ps of slew against the 60 ps limit. The synchronizers of
+# each leaf get a buffer of their own beside them, driven from the net that drove their leaf.
+set sync_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm RESETN] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set leaf [$net getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend sync_groups [$net getName] $clock_pin
+}
+set sync_index 0
+dict for {leaf_net clock_pins} $sync_groups {
+  set leaf [[[$block findNet $leaf_net] getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach pin $clock_pins {
+    set box [[$pin getInst] getBBox]
+    set x [expr {$x + double([$box xMin] + [$box xMax]) / 2 / [llength $clock_pins]}]
+    set y [expr {$y + double([$box yMin] + [$box yMax]) / 2 / [llength $clock_pins]}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkbuf_sync_$sync_index]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sync_$sync_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "clock: [llength $clock_pins] synchronizer clock pins moved from [$leaf getName] to clkbuf_sync_$sync_index"
+  incr sync_index
+}
+
 # SLICE BRANCH
 # An H of BUFx12f in the spine: a root between the four columns, one buffer for each half and one
 # for each column, which drives the north and south slice pins across the spine.
@@ -92,9 +149,10 @@ detailed_placement
 # BALANCE
 # Three branches are balanced at the slow corner on their mean arrivals: the top core flops, the
 # lite flops behind the clock gate, and the slice flops, taken as the slice pin plus the internal
-# latency of the slice view. The lite tree is shallower, and the slices sit behind about 230 ps of
-# their own tree, so each step puts one more buffer ahead of the gate or ahead of whichever of the
-# slice branch and the whole top tree is early.
+# latency of the slice view. The slices sit behind about 230 ps of their own tree, so each step puts
+# one more buffer ahead of the early one of the gate and the core register tree, and ahead of the
+# early one of the slice branch and the whole top tree. The lite tree was shallower in r09, and
+# spread over 150 um in a later placement.
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 set stream [open $::abstract/${slice_master}_SS.latency]
@@ -118,7 +176,6 @@ proc insert_delay {name loads} {
 }
 
 set slice_loads [list [$root findITerm A]]
-set top_loads $top_roots
 set lite_loads [list [$clock_gate_inst findITerm CLK]]
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == core_clk"]
 # One BUFx4f step moves a branch by about 18 ps, so the window is a little wider than a step.
@@ -137,10 +194,7 @@ for {set step 0} {$step <= $steps} {incr step} {
   set lite_gap [expr {$core_mean - $lite_mean}]
   puts [format "balance %d: core %.1f to %.1f mean %.1f, lite %.1f to %.1f mean %.1f, slice pins %.1f, slice flops about %.1f" \
     $step $core_min $core_max $core_mean $lite_min $lite_max $lite_mean $pin_mean [expr {$pin_mean + $slice_latency}]]
-  if {$lite_gap < -2 * $tolerance} {
-    error "lite flops arrive [format %.1f [expr {-$lite_gap}]] ps after the core flops"
-  }
-  if {abs($slice_gap) <= $tolerance && $lite_gap <= $tolerance} {
+  if {abs($slice_gap) <= $tolerance && abs($lite_gap) <= $tolerance} {
     break
   }
   if {$step == $steps} {
@@ -148,11 +202,19 @@ for {set step 0} {$step <= $steps} {incr step} {
   }
   if {$lite_gap > $tolerance} {
     set lite_loads [list [insert_delay clkbuf_lite_delay_$step $lite_loads]]
+  } elseif {$lite_gap < -$tolerance} {
+    set core_roots [list [insert_delay clkbuf_core_delay_$step $core_roots]]
   }
   if {$slice_gap > $tolerance} {
     set slice_loads [list [insert_delay clkbuf_slices_delay_$step $slice_loads]]
   } elseif {$slice_gap < -$tolerance} {
-    set top_loads [list [insert_delay clkbuf_top_delay_$step $top_loads]]
+    set top_loads {}
+    foreach iterm [$core_net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne [lindex $slice_loads 0]} {
+        lappend top_loads $iterm
+      }
+    }
+    insert_delay clkbuf_top_delay_$step $top_loads
   }
 }
 detailed_placement

@@ -19,9 +19,10 @@ report_corner_timing $::work/reports/global_route_timing_before_repair.txt $corn
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-# The global-route estimate reads a few percent under the extracted slew: in r08 two pins left at
-# 0.324 ns against the 0.32 ns limit after a plain repair. The margin covers that gap.
-repair_design -slew_margin 10 -cap_margin 10
+# The global-route estimate reads under the extracted slew: in r08 two pins left at 0.324 ns against
+# the 0.32 ns limit after a plain repair, and in r09, with a 10% margin, 18 pins ended up to 0.364 ns,
+# 14% above the estimate. The margin covers that gap.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_last_gasp
 # The hold delay cells (HB*) are barred by the platform's *xp* pattern, and are freed for hold repair

@@ -27,12 +27,44 @@ foreach inst [$block getInsts] {
 }
 
 # SEGMENTS
-# Top chain k runs from scan_in[k] through two chains of slice k/2 and then a segment of top flops to
-# scan_out[k]. A slice output would otherwise drive the port straight, and that path cannot meet the
-# port budget after the slice's own. The core flops are cut into 16 strips of equal count from west
-# to east, so each segment lies near the column of its slice.
+# Top chain k runs from scan_in[k] through a head flop near the port, two chains of slice k/2 and then
+# a segment of top flops to scan_out[k]. A slice output would otherwise drive the port straight, and
+# that path cannot meet the port budget after the slice's own. The core flops are cut into 16 strips
+# of equal count from west to east, so each segment lies near the column of its slice.
 set chains 16
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# HEAD FLOPS
+# Each chain starts on the core flop nearest its scan_in port, which then drives the slice's scan_in
+# pin across the engine in a whole cycle. In r09 the ports, in the south centre channel, drove the
+# slices' pins straight, and scan_in[15] and [13] missed setup at SS by up to 24 ps against the
+# input budget on their way to slices 7 and 6 in the east column.
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest -1
+  set nearest_distance 0
+  set index 0
+  foreach flop $core_flops {
+    lassign $flop inst x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  if {$nearest < 0} {
+    error "no core flop is left for the head of chain $chain"
+  }
+  lappend heads [lindex $core_flops $nearest 0]
+  set core_flops [lreplace $core_flops $nearest $nearest]
+  puts [format "scan: chain %d starts on %s, %.1f um from scan_in\[%d\]" $chain \
+    [[lindex $heads end] getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}] $chain]
+}
 set core_flops [lsort -integer -index 1 $core_flops]
 set total [llength $core_flops]
 set segments {}
@@ -74,9 +106,53 @@ foreach inst [slice_instances] {
   regexp {(\d+)\D*$} [$inst getName] -> index
   set slices($index) $inst
 }
+# The buffers that the placement stage put between a scan_in port and its slice pin are taken out,
+# up to the port's own input buffer, so that the head flop sits on the port's net. Returns that net.
+proc unbuffer_scan_input {block pin port} {
+  set port_net [$port getNet]
+  set net [$pin getNet]
+  $pin disconnect
+  while {$net ne $port_net} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 0 || [llength [$net getBTerms]]} {
+      error "[$pin getName]: the net [$net getName] is not a buffered wire from [$port getName]"
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "[$pin getName]: [$driver getName] between it and [$port getName] is not a buffer"
+    }
+    set input_net [[lindex $inputs 0] getNet]
+    if {$input_net eq $port_net && [string match input* [$driver getName]]} {
+      break
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+  return $net
+}
+
 set stream [open $::work/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slice $slices([expr {$chain / 2}])
+  set head [lindex $heads $chain]
+  set slice_in [$slice findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
+  set port_net [unbuffer_scan_input $block $slice_in [$block findBTerm "scan_in\[$chain\]"]]
+  [$head findITerm SI] connect $port_net
+  $slice_in connect [chain_net $block "scan_chain${chain}_[$head getName]" $head]
   set slice_pin [$slice findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"]
   set previous [$slice_pin getNet]
   set loads {}
@@ -92,7 +168,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $load disconnect
   }
 
-  set members {}
+  set members [list [$head getName]]
   foreach flop [lindex $segments $chain] {
     [$flop findITerm SI] connect $previous
     set previous [chain_net $block "scan_chain${chain}_[$flop getName]" $flop]
@@ -118,7 +194,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $load connect $previous
   }
 
-  puts $stream "chain $chain scan_out\[$chain\] after [$slice getName]/[[$slice_pin getMTerm] getName] [llength $members] cells"
+  puts $stream "chain $chain scan_out\[$chain\] head [$head getName], then [$slice getName] from [[$slice_in getMTerm] getName] to [[$slice_pin getMTerm] getName], then [expr {[llength $members] - 1}] cells"
   foreach member $members {
     puts $stream [string map {\\ {}} $member]
   }
