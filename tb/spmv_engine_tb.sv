@@ -264,6 +264,7 @@ module spmv_engine_tb;
   int           fr_sent;
   int           tl_pushed;
   int           tl_sent;
+  int           tl_accept_cycle;      // cycle of the latest tile beat taken
   int           fr_gap;
   int           tl_gap;
   int           fr_gap_percent;
@@ -506,6 +507,7 @@ module spmv_engine_tb;
     end
     if (tl_fire) begin
       tl_sent++;
+      tl_accept_cycle = cycle;
       tl_packet_open = !tl_tlast;
     end
     if (nf_fire) begin
@@ -595,7 +597,8 @@ module spmv_engine_tb;
   realtime core_rise_time;
   realtime lite_rise_time;
   realtime core_reset_time;
-  int      lite_edges_after_release;
+  int      lite_edges_after_release;     // lite_clk_out edges since both resets were last released
+  int      lite_open_cycle;              // cycle of the third of those edges
 
   always @(posedge core_clk) begin
     core_rise_time = $realtime;
@@ -631,6 +634,7 @@ module spmv_engine_tb;
   always @(negedge core_rst_n) begin
     lite_rise_time = 0;
     core_edges_after_release = 0;
+    lite_edges_after_release = 0;
     core_reset_time = $realtime;
   end
 
@@ -689,9 +693,11 @@ module spmv_engine_tb;
     bit bvalid;
     bit bready;
     logic [1:0] bresp;
+    logic [4:0] port_outputs;         // awready, wready, bvalid, arready, rvalid
     @(posedge core_clk);
     fire = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_bvalid && axil_bready)
            || (axil_arvalid && axil_arready) || (axil_rvalid && axil_rready);
+    port_outputs = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid};
     in_reset = !lite_rst_n || !core_rst_n;
     rvalid = axil_rvalid;
     rready = axil_rready;
@@ -704,6 +710,18 @@ module spmv_engine_tb;
       r_waiting = 1'b0;
       b_waiting = 1'b0;
     end
+
+    // The port is closed up to and including the second lite edge after both resets are released, and
+    // lite_clk_out stops in a core reset, so the outputs are checked at every core edge until then.
+    if (checks_on && port_outputs != 5'b0 && (in_reset || lite_edges_after_release < 2)) begin
+      if (in_reset) begin
+        fail($sformatf("R7: AXI4-Lite ready or valid high while a reset is asserted (%b)", port_outputs));
+      end else begin
+        fail($sformatf("R7: AXI4-Lite ready or valid high before lite edge %0d after release (%b)",
+                       lite_edges_after_release + 1, port_outputs));
+      end
+    end
+
     if (lite_clk_out) begin
       if (checks_on && fire && (in_reset || lite_edges_after_release < 2)) begin
         fail("R7: AXI4-Lite transfer while the register file is in reset");
@@ -724,8 +742,11 @@ module spmv_engine_tb;
       if (fire) begin
         last_progress = cycle;
       end
-      if (lite_rst_n && lite_edges_after_release < 1000) begin
+      if (!in_reset && lite_edges_after_release < 1000) begin
         lite_edges_after_release++;
+        if (lite_edges_after_release == 3) begin
+          lite_open_cycle = cycle;
+        end
       end
     end
   end
@@ -1935,6 +1956,251 @@ module spmv_engine_tb;
     end
   endtask
 
+  // HELD REQUESTS
+  // Raised after the first lite edge that follows the release, so that both wait through the second one.
+  task automatic held_requests(input logic [11:0] address, input logic [31:0] data);
+    bit read_done;
+    bit write_done;
+    int guard;
+    lite_step();
+    axil_araddr = REG_ID;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    guard = 0;
+    while (!(read_done && write_done)) begin
+      lite_step();
+      if (s_arvalid && s_arready) begin
+        axil_arvalid = 1'b0;
+      end
+      if (s_awvalid && s_awready) begin
+        axil_awvalid = 1'b0;
+      end
+      if (s_wvalid && s_wready) begin
+        axil_wvalid = 1'b0;
+      end
+      if (s_rvalid && s_rready) begin
+        read_done = 1'b1;
+        axil_rready = 1'b0;
+        if (s_rdata != ID_VALUE || s_rresp != OKAY) begin
+          fail($sformatf("read of ID held across a reset release returned %h (%b)", s_rdata, s_rresp));
+        end
+      end
+      if (s_bvalid && s_bready) begin
+        write_done = 1'b1;
+        axil_bready = 1'b0;
+        if (s_bresp != OKAY) begin
+          fail($sformatf("write to %h held across a reset release answered %b", address, s_bresp));
+        end
+      end
+      guard++;
+      if (guard > 20) begin
+        fatal("requests held across a reset release are not answered within 20 lite edges");
+      end
+    end
+    if (address == REG_ROW_BASE) begin
+      expect_register(REG_ROW_BASE, data, "ROW_BASE written across a reset release");
+    end
+  endtask
+
+  // ERROR AROUND A LITE RESET RELEASE
+  // A TL_TARGET event is placed at each offset from a clear of ERROR and from a lite reset release. The
+  // clear is performed on the edge that raises bvalid, and a flag set in that edge's cycle stays set. The
+  // register file leaves reset on the third lite edge after release, the first that can take a transfer, so
+  // an event must be kept or lost at the same distance from that edge as from the clear.
+  localparam int WINDOW_OFFSETS = 12;
+
+  task automatic error_window_trial(input bit reset, input int offset, output int distance, output bit kept);
+    logic [31:0] error;
+    logic [263:0] beat;
+    int reference;
+    int guard;
+
+    write_register(REG_ERROR, 32'h1F, OKAY);
+    wait_lite_edge();
+    reference = -1;
+    fork
+      begin
+        wait_cycles(offset + 1);
+        beat = {2'b00, 1'b1, 2'd3, 3'(random_next()), {8{random_next()}}};
+        tl_queue.push_back({1'b1, beat});
+        tl_pushed++;
+      end
+      begin
+        if (reset) begin
+          @(posedge core_clk);
+          random_phase();
+          pulse_resets(RESET_LITE, 0, 1'b0);
+          // The TL_TARGET packet counts as loading and would refuse ROW_BASE, so the held write goes to
+          // ERROR with no flag set.
+          held_requests(REG_ERROR, 32'h0);
+          reference = lite_open_cycle;
+        end else begin
+          // clear two lite edges later
+          lite_step();
+          lite_step();
+          axil_awaddr = REG_ERROR;
+          axil_wdata = 32'h1F;
+          axil_wstrb = 4'hF;
+          axil_awvalid = 1'b1;
+          axil_wvalid = 1'b1;
+          axil_bready = 1'b1;
+          guard = 0;
+          while (axil_bready) begin
+            lite_step();
+            if (s_awvalid && s_awready) begin
+              axil_awvalid = 1'b0;
+            end
+            if (s_wvalid && s_wready) begin
+              axil_wvalid = 1'b0;
+            end
+            // edge that raised bvalid
+            if (axil_bvalid && reference < 0) begin
+              reference = cycle;
+            end
+            if (s_bvalid && s_bready) begin
+              axil_bready = 1'b0;
+              if (s_bresp != OKAY) begin
+                fail($sformatf("clear of ERROR answered %b", s_bresp));
+              end
+            end
+            guard++;
+            if (guard > 20) begin
+              fatal("clear of ERROR is not answered within 20 lite edges");
+            end
+          end
+        end
+      end
+    join
+    wait_sent(0, tl_pushed, "tile packet with tl_tuser 3");
+    wait_cycles(8);
+    read_register(REG_ERROR, error);
+    if (error != 32'h0 && error != 32'h4) begin
+      fail($sformatf("ERROR reads %h after one TL_TARGET event", error));
+    end
+    kept = error[2];
+    distance = tl_accept_cycle - reference;
+  endtask
+
+  task automatic error_window();
+    int distance;
+    bit kept;
+    int last_lost [0:1];
+    int first_kept [0:1];
+    string reference [0:1];
+    reference = '{"the clear", "the third lite edge after the release"};
+    for (int side = 0; side < 2; side++) begin
+      last_lost[side] = -1000;
+      first_kept[side] = 1000;
+    end
+
+    // clear and reset trials alternate
+    for (int trial = 0; trial < 2 * WINDOW_OFFSETS; trial++) begin
+      error_window_trial(trial % 2 == 1, trial / 2, distance, kept);
+      if (kept && distance < first_kept[trial % 2]) begin
+        first_kept[trial % 2] = distance;
+      end
+      if (!kept && distance > last_lost[trial % 2]) begin
+        last_lost[trial % 2] = distance;
+      end
+    end
+
+    for (int side = 0; side < 2; side++) begin
+      $display("TL_TARGET taken %0d cycles from %s is lost, %0d cycles from it is kept", last_lost[side],
+               reference[side], first_kept[side]);
+      if (last_lost[side] == -1000 || first_kept[side] == 1000) begin
+        fail($sformatf("TL_TARGET events around %s were all kept or all lost", reference[side]));
+      end else if (last_lost[side] > first_kept[side]) begin
+        fail($sformatf("TL_TARGET events around %s are kept and lost out of order", reference[side]));
+      end
+    end
+    if (last_lost[0] != last_lost[1] || first_kept[0] != first_kept[1]) begin
+      fail($sformatf("ERROR after a lite reset release loses an event at %0d, keeps one at %0d, expected %0d and %0d",
+                     last_lost[1], first_kept[1], last_lost[0], first_kept[0]));
+    end
+  endtask
+
+  // SCAN SHIFT
+  localparam int SHIFT_PERIOD_PS = 5000;       // 200 MHz
+  localparam int SHIFT_CYCLES = 64;
+
+  int shift_edges;                    // core_clk edges in test mode
+
+  task automatic set_period(input int period);
+    period_ps = period;
+    high_ps = period / 2;
+    low_ps = period - high_ps;
+  endtask
+
+  // Shift scrambles every chain flop of a netlist, so both resets follow and the tile is loaded again. The
+  // reset hooks of the case name the operations that load it and check a level.
+  task automatic scan_shift();
+    int functional_period;
+    int words [0:3];
+    bit found;
+
+    found = 1'b0;
+    for (int op = 0; op < op_count; op++) begin
+      if (op_word(op, 0) == OP_HOOK && (op_word(op, 1) == HOOK_PORT_RESETS || op_word(op, 1) == HOOK_RESET_TRAFFIC
+                                        || op_word(op, 1) == HOOK_RESET_TRANSFERS)) begin
+        for (int i = 0; i < 4; i++) begin
+          words[i] = op_word(op, 2 + i);
+        end
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fatal($sformatf("case %s has no reset hook to take a tile load and a level from", case_name));
+    end
+
+    // into shift
+    wait_idle("ahead of scan shift");
+    checks_on = 1'b0;
+    sink_saved_mode = sink_mode;
+    sink_mode = 2;
+    functional_period = period_ps;
+    @(posedge core_clk);
+    #(1ps);
+    set_period(SHIFT_PERIOD_PS);
+    wait_cycles(2);
+    #(1ps);
+    shift_edges = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      scan_in = 16'(random_next());
+      @(posedge core_clk);
+      shift_edges++;
+      #(1ps);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    $display("%0d shift cycles of %0d ps", shift_edges, SHIFT_PERIOD_PS);
+
+    // The lite reset is released first, while lite_clk_out is stopped by the core reset.
+    wait_cycles(1);
+    #(1ps);
+    set_period(functional_period);
+    wait_cycles(2);
+    random_phase();
+    assert_resets(RESET_BOTH);
+    #(1ps);
+    checks_on = 1'b1;
+    pulse_resets(RESET_BOTH, 2, 1'b1);
+    abort = 1'b0;
+    sink_mode = sink_saved_mode;
+    held_requests(REG_ROW_BASE, 32'h0060_0000);
+    replay(words[0], words[1], words[2], words[3]);
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 1'b0;
@@ -1999,7 +2265,10 @@ module spmv_engine_tb;
     core_rise_time = 0;
     lite_rise_time = 0;
     lite_edges_after_release = 0;
+    lite_open_cycle = 0;
     core_edges_after_release = 0;
+    tl_accept_cycle = 0;
+    shift_edges = 0;
     snapshot_cycle = 0;
     player_done = 1'b0;
     lite_reset_count = 0;
@@ -2067,6 +2336,10 @@ module spmv_engine_tb;
 
     load_case(case_name);
     play(0, op_count);
+    if (test_name == "resets") begin
+      error_window();
+      scan_shift();
+    end
     wait_idle("end of the run");
     check_counters("end of the run");
     $display("%0d levels and %0d next-frontier vertices since the last core reset", levels_done, vertices_sent);
