@@ -20,15 +20,15 @@ spmv_slice,bench_cycles,9131
 spmv_slice,bench_first_product_cycles,5
 spmv_slice,bench_lane_rate,1
 spmv_slice,bench_lane_rate_new_rows,1
-spmv_slice,cell_area_um2,5882.43
+spmv_slice,cell_area_um2,5885.71
 spmv_slice,core_area_um2,16652.8
 spmv_slice,die_area_um2,16724.3
 spmv_slice,excepted_endpoints,0
 spmv_slice,exceptions,2
-spmv_slice,hold_slack_ns,0.015356
+spmv_slice,hold_slack_ns,0.01549
 spmv_slice,period_ns,0.943
-spmv_slice,power_mw,67.7
-spmv_slice,setup_slack_ns,0.005312
+spmv_slice,power_mw,67.6983
+spmv_slice,setup_slack_ns,0.054163
 spmv_slice,synth_cells,37549
 spmv_slice,timed_endpoints,25698
-spmv_slice,wire_length_um,272151
+spmv_slice,wire_length_um,272258
