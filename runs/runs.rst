@@ -104,10 +104,19 @@ Runs
      - +14.8 (FF, extracted)
      - 0
      - 0 router markers
-     - 14,667 (with fill)
+     - 5,568 (top cells)
+   * - r10
+     - spmv_slice, 20% slew margin at route
+     - routed, GDS, signoff PASS
+     - +54.2
+     - 0
+     - +15.5 (FF, extracted)
+     - 0
+     - 0 router markers
+     - 5,886
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r09``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r10``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.

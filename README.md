@@ -25,7 +25,7 @@ runs are clean.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice, routed and extracted: setup at SS, hold at FF | not negative | +5.3 ps (after a 2-cell ECO), +15.4 ps | r09 |
+| Slice, routed and extracted: setup at SS, hold at FF | not negative | +54.2 ps, +15.5 ps | r10 |
 | Engine top, routed and extracted: setup at SS, hold at FF | not negative | **-24.3 ps** (2 endpoints), +14.8 ps | r09 |
 | Flat timing over both levels, func mode: setup at SS | not negative | **-67.5 ps** (4 scan input paths) | r09, `make signoff-scripts` |
 | Flat timing, func mode: setup at TT / FF | not negative | +35.0 / +100.2 ps | r09 |
@@ -33,18 +33,18 @@ runs are clean.
 | core_clk insertion, pin to flop, flat at SS | at most 595 ps | 482.9 to 569.0 ps (SRAM clock pins to 526.1 ps) | r09 |
 | lite_clk insertion, flat at SS | at most 714 ps | 514.3 to 528.8 ps | r09 |
 | Skew per domain over every flop of both levels, flat at SS | at most 100 ps | core 86.1 ps, lite 14.5 ps | r09 |
-| Slice SIGNOFF | PASS | FAIL: electrical (15 slew pins at FF) | r09 |
+| Slice SIGNOFF | PASS | **PASS** (27 checks) | r10 |
 | Engine SIGNOFF | PASS | FAIL: slack, electrical, clocks, drc, levels; mutants open (see below) | r09 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
-| Slice cells (estimate 26,000; locked ceiling 52,000) |  | 37,549 synthesized | r09 |
+| Slice cells (estimate 26,000; locked ceiling 52,000) |  | 37,549 synthesized | r10 |
 | Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r09, `check-scan-slice`, `check-scan-engine` |
 | SLVT share | at most 35% of cells | 4.4% slice, 6.8% top, 4.7% engine with slices | r09, `check_vt_mix` |
 | 256x64 macro instances | none | none | r09, `make check-256x64` |
 | Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r03, `check_engine_floorplan` |
 | Mutants caught, all / control logic | at least 85% / 70% | 83.3% (25 of 30) / 95% (19 of 20), listed in `signoff/pending` | r06 |
 | Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion | r06 |
-| Slice power at TT (workload activity) | record only | 67.7 mW | r09 |
+| Slice power at TT (workload activity) | record only | 67.7 mW | r10 |
 
 Figures that rest on the SRAM views are estimates, because the kit's fakeram
 Liberty is characterized at one typical point. Flat figures use the late
@@ -53,10 +53,6 @@ on the netlists and parasitics of both whole signoff runs.
 
 ## Open items
 
-- Slice electrical: 15 loads of `net2782` (a BUFx10 with 89 loads) see up to
-  328.8 ps of slew at FF against 320 ps. The wire sets the slew, so the net
-  must be split. The slice's route repair needs a slew margin, as the engine's
-  has. That means routing the slice again, and then the engine.
 - Engine setup at SS: `scan_in[13]` and `scan_in[15]` reach the scan inputs of
   slices 6 and 7 24.3 ps late in func mode. The input budget counts from the
   top flops' mean arrival, and the run from the south channel to the east
