@@ -73,4 +73,81 @@ replay, but sign-off's ``design`` check refuses a bench that reaches inside the
 design ("bench/inside"), so the checker was taken out and mutant 15 stays a
 survivor.
 
-ENGINE
+Engine
+------
+
+Five changes went into the engine's build:
+
+* Each scan chain starts on the core flop nearest its ``scan_in`` port, which
+  then drives the slice's ``scan_in`` pin in a whole cycle. The buffers that
+  placement had put between the port and the slice pin are taken out up to the
+  port's own input buffer. The ports sit at the south end of the centre
+  channel, so the nearest flops are 129 to 136 um away, at the foot of the
+  spine.
+* ``-cut_pitch`` of ``add_pdn_connect`` acts only on parallel layers, so the
+  V6 row of each M2 to M7 stack of the top grid had been built at the layer's
+  34 nm spacing. The stacks now use split cuts at a 0.078 um pitch on M6
+  (``-split_cuts {M6 0.078}``), a 46 nm space. A ``pdngen`` trial showed the
+  V6 arrays ``via6_7_544_36_1_8_66_66`` replaced by single cuts at 78 nm.
+* The reset synchronizers of each leaf get a BUFx4f of their own beside them
+  (2 core and 4 lite clock pins in this build).
+* The balance loop can delay the core register tree as well as the lite gate.
+* Route repair keeps a 20% margin on slew and capacitance, as on the slice.
+
+The placement did not come out as in r09. The power grid is an input of the
+routability-driven global placement, and its second congestion pass read
+1.0922 where r09's read 1.0882. The placer then took three more passes and
+2.49% of inflation, and finished at iteration 988 instead of 699. The same
+result came at 6 and at 8 threads. The register file's flops spread over
+400 um of the spine (``u_control``, x from 35.5 to 443.4 um), and the lite
+tree, which r09 built over 41 um, now spans 152 um with one more level. The
+balance loop therefore delayed the core tree once and reached
+
+.. code-block:: text
+
+   balance 6: core 512.1 to 560.3 mean 528.7, lite 520.9 to 571.4 mean 529.5, slice pins 294.4, slice flops about 522.7
+
+Timing on global routes, before and after the route stage's repair:
+
+.. code-block:: text
+
+   before  SS setup_wns_ps -78.4 setup_tns_ps -2289.7   FF hold_wns_ps -44.6
+   after   SS setup_wns_ps -45.8 setup_tns_ps -288.3    FF hold_wns_ps -6.2
+
+The worst paths end on ``u_control.axil_rdata`` from the slice counters, and
+on ``u_frontier.accept_end_q`` from ``fr_tdata[1]``. A placement region for
+the register file was tried at placement, but global placement ignored it (the
+flops came out exactly where they were), so it was not kept.
+
+Detailed routing ran out of memory. After six iterations 25 markers were left,
+and the router's stubborn-tile pass grew to 40 GB and was killed by the
+kernel. The route stage now stops after the sixth iteration
+(``-droute_end_iter 6``). Detailed routing was restarted from the saved global
+route with that limit and ended with 11 markers: four M3 spacing markers
+between signal nets and VSS in the spine, and seven unfinished pieces
+("Recheck") on two nets.
+
+Extracted at SS before the ECO stage, setup was -19.9 ps (TNS -23.9 ps).
+The stage swapped six cells from L to SL in five rounds and stopped with one
+path left, on which every cell is SL:
+
+.. code-block:: text
+
+   before: setup_wns_ps -19.9 setup_tns_ps -23.9
+   round 1: _29614_ AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
+   round 1: _39300_ INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+   round 2: _29610_ AND4x1_ASAP7_75t_L -> AND4x1_ASAP7_75t_SL
+   round 3: wire521 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   round 4: _29609_ AND4x1_ASAP7_75t_L -> AND4x1_ASAP7_75t_SL
+   round 5: input74 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   after 6 swaps: setup_wns_ps -4.0 setup_tns_ps -4.0
+
+   FF setup_wns_ps 131.1 setup_tns_ps 0.0 hold_wns_ps 14.8 hold_tns_ps 0.0
+   SS setup_wns_ps -4.0 setup_tns_ps -4.0 hold_wns_ps 31.1 hold_tns_ps 0.0
+   TT setup_wns_ps 100.4 setup_tns_ps 0.0 hold_wns_ps 24.4 hold_tns_ps 0.0
+
+The last miss runs from ``u_nf_output.main_valid_q`` to the ``nf_tvalid``
+port on the east edge, across eight repeaters. The ``scan_in`` misses of r09
+are gone: no scan input path is among the worst at SS.
+
+ENGINE_SIGNOFF

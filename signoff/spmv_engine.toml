@@ -66,10 +66,10 @@ reason = "bit 2 of pm_products is tied low inside each slice, because with LANES
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "spmv_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the sixteen chains, each a segment of top flops ahead of two slice chains, are stitched by location after placement"
+reason = "scan flops replace the plain flops after synthesis, and the sixteen chains, each a head flop near its port, two slice chains and a segment of top flops, are stitched by location after placement; the slices are black boxes here, so their scan inputs, which only a shift reads, are held as scan_en is"
 
 [[allow]]
 what = "latch"
