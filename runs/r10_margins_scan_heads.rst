@@ -150,4 +150,92 @@ The last miss runs from ``u_nf_output.main_valid_q`` to the ``nf_tvalid``
 port on the east edge, across eight repeaters. The ``scan_in`` misses of r09
 are gone: no scan input path is among the worst at SS.
 
-ENGINE_SIGNOFF
+Engine whole sign-off
+---------------------
+
+``signoff run signoff/spmv_engine.toml -j 12 --record`` on the slice of this
+run:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 196 s
+           fail slew/func/SS: 8 pins over; worst input59/A 0.3487 ns (at most 0.32), _44898_/A 0.3404 ns (at most 0.32)
+   FAIL  slack        35 of 37 items passed, 199 s
+           fail output_setup/func/SS: -0.004027 ns (at least 0), u_nf_output.main_valid_q$_SDFFE_PN0P_/QN to nf_tvalid; 1 of 123 endpoints miss
+   FAIL  equiv        5 of 6 items passed, 704 s
+           fail macros: 16 of 2440 macro inputs differ from the synthesised netlist: g_slice[7].u_slice/scan_in[0], ...
+   OPEN  clocks       14 of 16 items passed, 713 s
+           fail slew/func/TT: 123.88 ps (at most 60), u_control.w_data_q[8]$_DFFE_PP_/CLK; 22 of 6356 pins over
+   FAIL  rtl          4 of 6 items passed, 1218 s
+           fail registers: 207 of 6350 registers' next states differ from the RTL: u_frontier.credit_q[1][0], ...
+   FAIL  mutants      2 of 3 items passed, 1416 s
+           fail pending/all: nothing fails under the pending row spmv_engine:mutants:all: remove the row
+   FAIL  routing      5 of 6 items passed, 1571 s
+           fail rules/Metal_Spacing/M3: 4 in .../routing/violations.txt: VSS and net1830 at 67.653 142.584 um, ...
+   FAIL  drc          3 of 5 items passed, 3501 s
+           fail rule/M6.S.2: 40168 of 'Min. horizontal spacing between M6 : 40nm' at (272.54, 132.84) in spmv_engine, ...
+           fail rule/V6.S.1-2-3: 107436 of 'Min. spacing between V6 : 45nm' at (302.90, 124.52) in spmv_engine, ...
+   SIGNOFF FAIL spmv_engine (not signed off): 20 passed; failed: mutants, equiv, rtl, routing, drc, slack, levels; open: clocks, electrical
+
+The mutants now catch 26 of 30 and all 20 in control logic, so their row is
+removed. The scan input setup misses of r09 are gone, and so is the clock slew
+of the reset synchronizers. ``input59`` is the input buffer of
+``axil_wstrb[2]``, at the foot of the spine, 128 um above its port, with only
+the wire of the cell-free centre channel between them.
+
+``equiv`` and ``rtl`` failed on the slices' ``scan_in`` pins. The slices are
+black boxes to both checks, so a pin driven by a head flop instead of a port
+counts as a changed macro input, and ``rtl`` then also counts the 207 registers
+that the slices' outputs feed. In functional mode the slice reads ``scan_in``
+only in a shift, so the ``[[inserted]]`` block now holds
+``spmv_slice/scan_in*`` at 0 as it holds ``scan_en``. A run of ``--only
+equiv,rtl`` with it passed (6 of 6 items each, 69 s and 123 s).
+
+Flat timing and own scripts
+---------------------------
+
+``make signoff-scripts CHECK_STAGE=final`` on the netlists and parasitics of
+both whole runs:
+
+.. code-block:: text
+
+   mode   corner   setup WNS ps   setup TNS ps    hold WNS ps    hold TNS ps
+   func   SS               -9.1           -9.1           28.7            0.0
+   func   FF              133.5            0.0           14.8            0.0
+   func   TT               93.1            0.0           26.9            0.0
+   mode   corner clock       flops  insertion ps  earliest ps    skew ps  SRAM clk ps
+   func   SS     core_clk    55297         573.9        522.2       51.7        562.2
+   func   SS     lite_clk      122         556.9        511.0       45.9            -
+   func   FF     core_clk    55297         407.0        333.0       74.0        415.3
+
+The one flat miss is the ``nf_tvalid`` path of the engine's own run. The four
+scan input misses of r09 (-67.5 ps) are gone, and the core skew fell from
+86.1 ps to 51.7 ps at SS. Scan shift passed on all 4 slice chains and all 16
+engine chains (55,413 scan flops), the four-state reset check passed, the
+floorplan and outline checks passed, the SLVT share is 4.4% (slice), 6.6%
+(top) and 4.6% (engine with slices), and no 256x64 instance exists. No SDC
+sets a clock-path slew limit, so ``check-clock-slew`` has none to judge.
+
+The grid's DRC got worse. The V6 markers now lie mostly over the slices
+(first at 302.90, 124.52 um), where r10 had also taken ``-cut_pitch 0.078``
+off the M6 to M7 connection, on the reading that the option acts only on
+parallel layers. That change was not in the ``pdngen`` trial, and r09's arrays
+there were clean, so the option goes back. The split cuts of the M2 to M7
+stacks gave each V6 cut an M6 pad of its own, and the pads stand closer than
+the 40 nm M6 spacing (40,168 markers, first at 272.54, 132.84 um, in the
+spine). The stacks need another way to space their V6 cuts, and it should be
+judged by a DRC run on the power grid alone before the engine is placed again.
+Levels failed only on its pending row, since the slice now passes, and that
+row is removed.
+
+Other figures of the run: power 557.1 mW (TT), top cell area 5,612 um2,
+30,006 synthesized top cells, 487,640 um of wire, and lvs, bench, gatesim,
+coverage, ir and power passed.
+
+Not done
+--------
+
+The grid's via arrays, the register file's placement, the ``nf_tvalid``
+path, the port wire slew and the router's memory limit are open, and the engine
+was not built again after this run. The equiv and rtl fix was checked with
+``--only equiv,rtl`` and not with a whole run. Mutant 15 still survives.

@@ -114,6 +114,15 @@ Runs
      - 0
      - 0 router markers
      - 5,886
+   * - r10
+     - spmv_engine, scan heads, split V6 cuts
+     - routed, ECO, GDS, signoff
+     - -4.0 (-19.9 before the ECO)
+     - -4.0
+     - +14.8 (FF, extracted)
+     - 0
+     - 11 router markers
+     - 5,612 (top cells)
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
 uncertainty. Each run has a record beside this table (``r01`` to ``r10``).

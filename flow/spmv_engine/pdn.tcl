@@ -20,9 +20,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
-# -cut_pitch acts only on parallel layers, so the V6 row of each M2 to M7 stack is built from the
-# layer's own 34 nm cut spacing, and r09's deck counted 35,567 V6 spacing markers (45 nm) there. Split
-# cuts set the V6 pitch to 0.078 um, a 46 nm space.
+# The V6 row of each M2 to M7 stack is built at the layer's own 34 nm cut spacing, and r09's deck
+# counted 35,567 V6 spacing markers (45 nm) there. Split cuts set the V6 pitch to 0.078 um, but in r10
+# each cut's M6 pad then broke the 40 nm M6 spacing rule.
 add_pdn_connect -grid top -layers {M2 M7} -split_cuts {M6 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 
@@ -32,8 +32,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # SLICE PINS
 # Over each slice M7 runs at 2.7 um. The grid analysis draws a slice's current from the middle of each
 # of its M6 pin straps, and at 10.8 um that alone took 3.7% of the supply, against the top's share of
-# 2.0%. The M6 pin straps and M7 cross at right angles, where the kit's V6 via rule already spaces
-# the cuts at 0.078 um.
+# 2.0%. Without a cut pitch the V6 arrays where the M6 pin straps and M7 cross broke the V6 spacing
+# rule in r10; r09 spread them to 0.078 um and was clean there.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.7
 add_pdn_connect -grid slices -layers {M6 M7}

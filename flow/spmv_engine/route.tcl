@@ -43,7 +43,9 @@ write_db $::work/global_route.odb
 write_guides $::work/route.guide
 
 # DETAILED ROUTE
-detailed_route -output_drc $::work/reports/route_drc.rpt -verbose 1
+# The router's stubborn-tile passes, from the seventh iteration on, grew past 40 GB in r10 with 25
+# markers left and were killed, so routing stops after six and leaves any markers to the report.
+detailed_route -output_drc $::work/reports/route_drc.rpt -droute_end_iter 6 -verbose 1
 write_db $::work/detailed_route.odb
 
 # FILL

@@ -12,12 +12,13 @@ AXI4-Lite on a divided clock.
 ![Routed spmv_engine](runs/spmv_engine_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS with scan
-chains, clock trees and hand-off views, on the RTL with the FIRST_CYCLES fix
-(r09). The slice's whole `signoff run` fails on one check: 15 pins of one net
-over the slew limit at FF. The engine's run fails on setup at SS on two scan
-input paths (-24.3 ps), on slew (18 pins), on clock slew at TT (3 pins), on
-V6 spacing in the power grid's via arrays, and on the slice's result.
-Flat timing misses setup at SS on four scan input paths. Every miss is listed
+chains, clock trees and hand-off views (r10). The slice's whole `signoff run`
+passes. The engine's fails on one output path at SS (-4.0 ps), on slew
+(8 pins at SS), on clock slew in the lite tree at TT (22 pins), on four M3
+spacing markers that routing left, on V6 and M6 spacing in the power grid's
+via arrays, and on the slice scan inputs in
+`equiv` and `rtl`, which a setting added after the run clears. Flat timing
+misses setup at SS by 9.1 ps on the same output path. Every miss is listed
 below and in `signoff/pending`. RTL freeze is not declared until both whole
 runs are clean.
 
@@ -26,23 +27,23 @@ runs are clean.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice, routed and extracted: setup at SS, hold at FF | not negative | +54.2 ps, +15.5 ps | r10 |
-| Engine top, routed and extracted: setup at SS, hold at FF | not negative | **-24.3 ps** (2 endpoints), +14.8 ps | r09 |
-| Flat timing over both levels, func mode: setup at SS | not negative | **-67.5 ps** (4 scan input paths) | r09, `make signoff-scripts` |
-| Flat timing, func mode: setup at TT / FF | not negative | +35.0 / +100.2 ps | r09 |
-| Flat timing, hold at SS / TT / FF, both modes | not negative | +11.2 / +18.7 / +14.8 ps | r09 |
-| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 482.9 to 569.0 ps (SRAM clock pins to 526.1 ps) | r09 |
-| lite_clk insertion, flat at SS | at most 714 ps | 514.3 to 528.8 ps | r09 |
-| Skew per domain over every flop of both levels, flat at SS | at most 100 ps | core 86.1 ps, lite 14.5 ps | r09 |
+| Engine top, routed and extracted: setup at SS, hold at FF | not negative | **-4.0 ps** (1 endpoint, after a 6-cell ECO), +14.8 ps | r10 |
+| Flat timing over both levels, func mode: setup at SS | not negative | **-9.1 ps** (`nf_tvalid`) | r10, `make signoff-scripts` |
+| Flat timing, func mode: setup at TT / FF | not negative | +93.1 / +133.5 ps | r10 |
+| Flat timing, hold at SS / TT / FF, both modes | not negative | +28.7 / +26.9 / +14.8 ps | r10 |
+| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 522.2 to 573.9 ps (SRAM clock pins to 562.2 ps) | r10 |
+| lite_clk insertion, flat at SS | at most 714 ps | 511.0 to 556.9 ps | r10 |
+| Skew per domain over every flop of both levels, flat at SS | at most 100 ps | core 51.7 ps, lite 45.9 ps (core 74.0 ps at FF) | r10 |
 | Slice SIGNOFF | PASS | **PASS** (27 checks) | r10 |
-| Engine SIGNOFF | PASS | FAIL: slack, electrical, clocks, drc, levels; mutants open (see below) | r09 |
+| Engine SIGNOFF | PASS | FAIL: slack, equiv, rtl, routing, drc; clocks and electrical open | r10 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
 | Slice cells (estimate 26,000; locked ceiling 52,000) |  | 37,549 synthesized | r10 |
-| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r09, `check-scan-slice`, `check-scan-engine` |
-| SLVT share | at most 35% of cells | 4.4% slice, 6.8% top, 4.7% engine with slices | r09, `check_vt_mix` |
+| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r10, `check-scan-slice`, `check-scan-engine` |
+| SLVT share | at most 35% of cells | 4.4% slice, 6.6% top, 4.6% engine with slices | r10, `check_vt_mix` |
 | 256x64 macro instances | none | none | r09, `make check-256x64` |
 | Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r03, `check_engine_floorplan` |
-| Mutants caught, all / control logic | at least 85% / 70% | 83.3% (25 of 30) / 95% (19 of 20), listed in `signoff/pending` | r06 |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 86.7% (26 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | r10 |
 | Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion | r06 |
 | Slice power at TT (workload activity) | record only | 67.7 mW | r10 |
 
@@ -53,25 +54,34 @@ on the netlists and parasitics of both whole signoff runs.
 
 ## Open items
 
-- Engine setup at SS: `scan_in[13]` and `scan_in[15]` reach the scan inputs of
-  slices 6 and 7 24.3 ps late in func mode. The input budget counts from the
-  top flops' mean arrival, and the run from the south channel to the east
-  column is too long. The planned fix starts each chain with a top scan flop
-  near its port. Flat timing misses on the same kind of path (-67.5 ps).
-- Engine electrical: 18 pins over the slew limit at SS, including scan hops
-  between spine flops and the `scan_in[13]` port wire. The route repair's 10%
-  margin on global-route parasitics was not enough.
-- Engine clocks: 3 clock pins of the reset synchronizers are over the 60 ps
-  clock-slew limit at TT (69.8 ps). Their leaf buffer stands away from the
-  fixed synchronizers.
-- Mutants: 25 of 30 (r06). Five survivors are listed with reasons in
-  `signoff/pending`.
-- Engine drc: 35,567 V6 spacing markers in the power grid's via arrays. The
-  M6 to M7 connection over the slices uses a 0.078 um cut pitch, and the deck
-  asks for a wider one. r08's run had stopped before drc, so this is new.
-- The structure, crossing and routing rows of r08 are closed: the whole run of
-  r09 found nothing under them.
-
+- Engine setup at SS: `u_nf_output.main_valid_q` reaches the `nf_tvalid`
+  port 4.0 ps late (9.1 ps flat). In the r10 placement the flop sits far from
+  the east edge. The ECO stage found no L cell left on the path.
+- Engine placement: the new power grid changed the routability passes of
+  global placement, and the register file's flops spread over 400 um of the
+  spine. The lite tree grew with them, and 22 of its clock pins are over the
+  60 ps clock-slew limit at TT (worst 123.9 ps). A placement region for the
+  register file was ignored by global placement, so another way to keep it
+  beside the centre channel is needed.
+- Engine electrical: 8 pins over the slew limit at SS. The worst is the
+  `axil_wstrb[2]` port wire, which climbs the cell-free centre channel to its
+  input buffer. The rest are spine nets and scan hops.
+- Engine routing: detailed routing stops after six iterations, because the
+  router's stubborn-tile passes grew past 40 GB and were killed. Four M3
+  spacing markers against VSS and seven unfinished pieces on two nets remain.
+- Engine `equiv` and `rtl`: the slice scan inputs, now driven by head flops,
+  differed from the synthesized netlist and the RTL. The configuration now
+  holds them at 0 as `scan_en` is, and `--only equiv,rtl` passes. Their
+  pending rows go with the next whole run.
+- Mutants: mutant 15 (a row-index SRAM enable held on) still survives. A
+  checker bound to the macro models caught it, but the `design` check refuses
+  a bench that reaches inside the design. Survivors 0, 7 and 13 are as in r06.
+- Engine drc: 107,436 V6 spacing markers and 40,168 M6 spacing markers. r10
+  took the cut pitch off the M6 to M7 connection over the slices, whose arrays
+  had been clean in r09, and split the V6 cuts of the top grid's M2 to M7
+  stacks, which gave each cut an M6 pad too close to the next. The cut pitch
+  goes back over the slices, and the stacks need another way to space their
+  V6 cuts, judged by a DRC run on the grid before placement.
 ## Tools
 
 The project needs the `signoff` command on this machine, which is the sign-off of
