@@ -1,5 +1,5 @@
 R10: slew margins, scan heads, split V6 cuts and a longer bench
-=================================================================
+===============================================================
 
 r10 takes the fixes that r09's whole sign-off runs called for. The slice was
 routed again from its clock-tree database (``make slice-final``, 8 threads),
