@@ -17,8 +17,8 @@ source flow/lib/common.tcl
 set eco_margin 5.0
 set eco_rounds 40
 
-# The routed database is routed.odb, or another that ECO_INPUT names (the engine's repaired.odb,
-# which route_fix.tcl writes).
+# The routed database is routed.odb, or another that ECO_INPUT names (the engine's hold_fixed.odb,
+# which hold_fix.tcl writes after route_fix.tcl).
 set eco_input routed
 if {[info exists ::env(ECO_INPUT)]} {
   set eco_input $::env(ECO_INPUT)

@@ -142,12 +142,21 @@ $(ENGINE)/stamps/route_fix.stamp: $(ENGINE)/routed.odb FORCE
 $(ENGINE)/repaired.odb: $(ENGINE)/stamps/route_fix.stamp
 	$(ENGINE_FLOW) $(OPENROAD) -log $(ENGINE)/logs/route_fix.log flow/spmv_engine/route_fix.tcl
 
-$(ENGINE)/stamps/eco.stamp: $(ENGINE)/repaired.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/repaired.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/lib/eco.tcl
+# Input ports' hold paths get delay cells by ECO on the routed database (hold_fix.tcl), into hold_fixed.*.
+$(ENGINE)/stamps/hold_fix.stamp: $(ENGINE)/repaired.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/repaired.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/spmv_engine/hold_fix.tcl \
+	  flow/lib/corners.tcl
+
+$(ENGINE)/hold_fixed.odb: $(ENGINE)/stamps/hold_fix.stamp
+	$(ENGINE_FLOW) HOLD_FIX_STEP=choose $(OPENROAD) -log $(ENGINE)/logs/hold_fix_choose.log flow/spmv_engine/hold_fix.tcl
+	$(ENGINE_FLOW) HOLD_FIX_STEP=apply $(OPENROAD) -log $(ENGINE)/logs/hold_fix_apply.log flow/spmv_engine/hold_fix.tcl
+
+$(ENGINE)/stamps/eco.stamp: $(ENGINE)/hold_fixed.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/hold_fixed.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/lib/eco.tcl
 
 $(ENGINE)/final.odb: $(ENGINE)/stamps/eco.stamp
-	$(ENGINE_FLOW) ECO_INPUT=repaired ECO_STEP=choose $(OPENROAD) -log $(ENGINE)/logs/eco_choose.log flow/lib/eco.tcl
-	$(ENGINE_FLOW) ECO_INPUT=repaired ECO_STEP=apply $(OPENROAD) -log $(ENGINE)/logs/eco_apply.log flow/lib/eco.tcl
+	$(ENGINE_FLOW) ECO_INPUT=hold_fixed ECO_STEP=choose $(OPENROAD) -log $(ENGINE)/logs/eco_choose.log flow/lib/eco.tcl
+	$(ENGINE_FLOW) ECO_INPUT=hold_fixed ECO_STEP=apply $(OPENROAD) -log $(ENGINE)/logs/eco_apply.log flow/lib/eco.tcl
 
 # The slices come into the GDS from the slice's own layout.
 ENGINE_GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
