@@ -173,6 +173,19 @@ check-256x64:
 include flow/spmv_engine/engine.mk
 include signoff.mk
 
+# LAYOUT PICTURES
+# The routed pictures in runs/ are rendered from each level's final database and cut to 256 colours
+# at 1,400 pixels wide with ImageMagick's convert.
+.PHONY: pictures
+PICTURE_LEVELS ?= spmv_slice:0.1 spmv_engine:0.25
+pictures:
+	for level in $(PICTURE_LEVELS); do \
+	  block=$${level%%:*}; \
+	  DB=$(BUILD)/$$block/final.odb PNG=$(BUILD)/$$block/final_picture.png RESOLUTION=$${level#*:} \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/$$block/logs/picture.log scripts/layout_picture.tcl || exit 1; \
+	  convert $(BUILD)/$$block/final_picture.png -resize 1400x -colors 256 PNG8:runs/$${block}_final.png || exit 1; \
+	done
+
 # MODEL, CASES AND CI
 .PHONY: cases fourstate ci
 
