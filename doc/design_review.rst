@@ -145,7 +145,7 @@ Second review
      - none needed in the design. The top's drop check counts each slice copy
        at the power of the slice's own whole run, which includes 2.5 mW per
        SRAM, and the levels check fails the top unless that run passed.
-     - whole ``signoff`` run of ``spmv_engine`` (r12: ``ir`` passed, drop
+     - whole ``signoff`` run of ``spmv_engine`` (r13: ``ir`` passed, drop
        0.87% on VDD and 0.71% on VSS against 2.0%)
    * - R17
      - A merge node refuses beat B while the slice, which sees ``nf_ready`` a

@@ -141,9 +141,18 @@ Runs
      - 0
      - 2 router markers, 0 after the route fix
      - 5,442 (top cells)
+   * - r13
+     - spmv_engine, r12 with hold cells on the input ports' paths (hold_fix stage)
+     - hold fix, ECO, GDS, signoff
+     - +17.6 (after the ECO); flat +17.6, flat hold +12.5
+     - 0; flat 0
+     - +12.5 (FF, extracted)
+     - 0
+     - 0 after the hold fix's routing
+     - 5,443 (top cells)
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r12``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r13``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.

@@ -3,19 +3,19 @@ spmv_engine,bench_cycles,9131
 spmv_engine,bench_first_product_cycles,5
 spmv_engine,bench_lane_rate,1
 spmv_engine,bench_lane_rate_new_rows,1
-spmv_engine,cell_area_um2,5442.06
+spmv_engine,cell_area_um2,5443.46
 spmv_engine,core_area_um2,160117
 spmv_engine,die_area_um2,160117
 spmv_engine,excepted_endpoints,24
 spmv_engine,exceptions,4
-spmv_engine,hold_slack_ns,0.00989
+spmv_engine,hold_slack_ns,0.012473
 spmv_engine,max_delays_ns,0.943
 spmv_engine,period_ns,0.943
-spmv_engine,power_mw,556.714
-spmv_engine,setup_slack_ns,0.017674
+spmv_engine,power_mw,556.718
+spmv_engine,setup_slack_ns,0.017642
 spmv_engine,synth_cells,30006
 spmv_engine,timed_endpoints,30463
-spmv_engine,wire_length_um,402213
+spmv_engine,wire_length_um,402230
 spmv_slice,bench_cycles,9131
 spmv_slice,bench_first_product_cycles,5
 spmv_slice,bench_lane_rate,1
