@@ -51,9 +51,12 @@ set test_value [dict get {func 0 shift 1} $mode]
 set_case_analysis $test_value [get_ports test_mode]
 
 # The flow reads this file without SIGNOFF_MODE and leaves scan_en free, so that placement and hold
-# repair see the shift paths at the functional period. Sign-off holds it with test_mode.
+# repair see the shift paths at the functional period. Sign-off holds it at 0 in func and leaves it
+# free in shift, where its tree to every SE pin is timed at the shift clock.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis $test_value [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # scan_en only changes between shift and capture, under the 200 MHz test clock, so its fanout to
   # every scan flop is given five core_clk cycles here instead of one.

@@ -24,11 +24,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 # The flow reads this file without SIGNOFF_MODE. The test inputs are then left free, so that
 # placement and hold repair see the shift paths at the functional period.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional mode runs with the SRAM enables live and every scan mux on its D input.
-  # Shift mode holds the SRAMs off and puts every flop on its SI input.
+  # Functional mode runs with the SRAM enables live and every scan mux on its D input. Shift mode
+  # holds the SRAMs off and leaves scan_en free, so that its tree to every SE pin is timed at the
+  # shift clock.
   set test_value [dict get {func 0 shift 1} $mode]
   set_case_analysis $test_value [get_ports test_mode]
-  set_case_analysis $test_value [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   # scan_en and test_mode only change between shift cycles, so in the flow their fanout trees
   # get five functional cycles, about one shift period, instead of one.
