@@ -1,11 +1,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-THREADS ?= 8
+
+# THREADS
+# Every stage of a level runs at one pinned count, because detailed routing and repair give another
+# layout at another count. The count is part of every stage's stamp.
+override THREADS := 12
+override ENGINE_THREADS := 12
 
 BUILD := build
 KIT := $(BUILD)/kit/asap7
 STAMP := $(PYTHON) scripts/stage_stamp.py
-OPENROAD := openroad -no_init -exit
+TIMED := scripts/timed.sh
+OPENROAD := $(TIMED) openroad -no_init -exit
 FLOW_ENV = KIT=$(abspath $(KIT)) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
 .PHONY: all kit FORCE
@@ -22,6 +28,9 @@ kit: $(KIT)/config.mk
 $(BUILD)/stamps/kit.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_HOME)/platforms/asap7
 
+$(BUILD)/stamps/threads.stamp: FORCE
+	@$(STAMP) $@ --value "slice=$(THREADS) engine=$(ENGINE_THREADS)"
+
 $(KIT)/config.mk: $(BUILD)/stamps/kit.stamp
 	rm -rf $(KIT) $(KIT).partial
 	mkdir -p $(dir $(KIT))
@@ -36,7 +45,7 @@ $(KIT)/config.mk: $(BUILD)/stamps/kit.stamp
 
 SLICE := $(BUILD)/spmv_slice
 SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/spmv_slice.json"))["files"])')
-SLICE_SETUP := flow/spmv_slice/setup.tcl flow/lib/common.tcl $(BUILD)/stamps/kit.stamp
+SLICE_SETUP := flow/spmv_slice/setup.tcl flow/lib/common.tcl $(BUILD)/stamps/kit.stamp $(BUILD)/stamps/threads.stamp
 SLICE_SDC := constraints/spmv_slice.sdc
 SLICE_FLOW = $(FLOW_ENV) BLOCK=spmv_slice WORK=$(SLICE)
 
@@ -61,7 +70,7 @@ $(SLICE)/stamps/synth.stamp: $(KIT)/config.mk FORCE
 $(SLICE)/synth.odb: $(SLICE)/stamps/synth.stamp
 	rm -rf $(SLICE)/orfs
 	mkdir -p $(SLICE)/logs
-	$(SLICE_ORFS) do-yosys-canonicalize do-yosys
+	$(TIMED) --label "spmv_slice yosys" $(SLICE_ORFS) do-yosys-canonicalize do-yosys
 	$(SLICE_FLOW) NETLIST=$(SLICE)/orfs/results/asap7/spmv_slice/base/1_2_yosys.v \
 	  $(OPENROAD) -log $(SLICE)/logs/synth.log flow/lib/synth.tcl
 
@@ -135,7 +144,7 @@ $(SLICE)/stamps/gds.stamp: $(SLICE)/final.odb FORCE
 $(SLICE)/final.gds: $(SLICE)/stamps/gds.stamp
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(SLICE)/klayout.lyt --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE)
-	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=spmv_slice \
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(TIMED) --label "spmv_slice gds" klayout -zz -rd design_name=spmv_slice \
 	  -rd in_def=$(abspath $(SLICE))/final.def -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= \
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(SLICE))/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE)/logs/gds.log 2>&1 || (tail -20 $(SLICE)/logs/gds.log; exit 1)
@@ -151,8 +160,10 @@ $(SLICE)/views/spmv_slice.lef: $(SLICE)/stamps/views.stamp
 	  $(SLICE_FLOW) CORNER=$$corner $(OPENROAD) -log $(SLICE)/logs/views_$$corner.log flow/spmv_slice/views.tcl || exit 1; \
 	done
 
+SIGNOFF_JOBS ?= 4
+
 slice-signoff: $(SLICE)/final.gds
-	signoff run signoff/spmv_slice.toml -j $(THREADS) --out $(BUILD)/signoff/spmv_slice
+	$(TIMED) --label "spmv_slice signoff" signoff run signoff/spmv_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/spmv_slice
 
 # SLICE CHECKS
 
@@ -185,6 +196,13 @@ pictures:
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/$$block/logs/picture.log scripts/layout_picture.tcl || exit 1; \
 	  convert $(BUILD)/$$block/final_picture.png -resize 1400x -colors 256 PNG8:runs/$${block}_final.png || exit 1; \
 	done
+
+# CELLS BY UNIT
+# The flow's synthesis is flat, so a second synthesis keeps the hierarchy to count each unit's cells.
+.PHONY: unit-cells
+unit-cells: $(KIT)/config.mk
+	FLOW_HOME=$(FLOW_HOME) KIT=$(KIT) WORK=$(BUILD)/unit_cells DONT_USE="$(SLICE_DONT_USE)" \
+	  scripts/unit_cells.sh spmv_slice spmv_engine
 
 # MODEL, CASES AND CI
 .PHONY: cases fourstate ci

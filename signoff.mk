@@ -31,15 +31,27 @@ SIGNOFF_SCRIPT_TARGETS := check-flat-timing check-engine-floorplan check-slice-f
 .PHONY: signoff signoff-scripts $(SIGNOFF_SCRIPT_TARGETS)
 
 # WHOLE SIGN-OFF
-# Both levels to GDS and views, the signoff command on each (the slice first, because the engine's
-# levels check reads the slice's run), then the project's own scripts on the final netlists. Every
+# Both levels to GDS and views, the signoff command on each, then the project's own scripts on the
+# final netlists. The slice's run goes beside the engine's flow, on the cores that the flow leaves
+# free, and the engine's run waits for it, because its levels check reads the slice's run. Every
 # part runs even after another has failed, and the target fails if any did.
+SLICE_SIGNOFF_JOBS := 3
+ENGINE_SIGNOFF_JOBS := 13
+
 signoff:
 	@failed=""; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory slice-final engine-final || failed="$$failed flow"; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory slice-signoff || failed="$$failed slice-signoff"; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory engine-signoff || failed="$$failed engine-signoff"; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-scripts CHECK_STAGE=final || failed="$$failed signoff-scripts"; \
+	if ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory slice-final; then \
+	  echo "signoff: FAIL: slice-flow (nothing else was run)"; exit 1; \
+	fi; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory slice-signoff SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) \
+	  > $(BUILD)/slice_signoff.log 2>&1 & slice_run=$$!; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory engine-final || failed="$$failed engine-flow"; \
+	wait $$slice_run || failed="$$failed slice-signoff"; \
+	tail -n 40 $(BUILD)/slice_signoff.log; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory engine-signoff SIGNOFF_JOBS=$(ENGINE_SIGNOFF_JOBS) \
+	  || failed="$$failed engine-signoff"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-scripts CHECK_STAGE=final CHECK_JOBS=4 \
+	  || failed="$$failed signoff-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: every level signed off and every script passed"
 

@@ -22,7 +22,7 @@ step() {
 
 # SPECIFICATION, DESIGN, BENCH AND COVERAGE
 # The RTL is frozen (see the README), so every run measures coverage at both levels too. The lane's
-# checks take six jobs, the flow lane eight threads (THREADS, which .ci/run sets).
+# checks take six jobs, and the flow lane runs at the Makefile's pinned thread count.
 function_lane() {
   step lock signoff lock
   step engine_function signoff run signoff/spmv_engine.toml -j 6 --only lock,design,bench,mutants,coverage \

@@ -1,9 +1,9 @@
 # ENGINE
 
 ENGINE := $(BUILD)/spmv_engine
-ENGINE_THREADS ?= 4
 ENGINE_RTL ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
-ENGINE_SETUP := flow/spmv_engine/setup.tcl flow/lib/common.tcl constraints/spmv_engine.sdc $(BUILD)/stamps/kit.stamp
+ENGINE_SETUP := flow/spmv_engine/setup.tcl flow/lib/common.tcl constraints/spmv_engine.sdc $(BUILD)/stamps/kit.stamp \
+  $(BUILD)/stamps/threads.stamp
 ENGINE_FLOW = KIT=$(abspath $(KIT)) THREADS=$(ENGINE_THREADS) QT_QPA_PLATFORM=offscreen BLOCK=spmv_engine \
   WORK=$(ENGINE) ABSTRACT=$(ENGINE)/abstract
 
@@ -62,7 +62,7 @@ ENGINE_YOSYS := $(ENGINE)/orfs/results/asap7/spmv_engine/base/1_2_yosys.v
 $(ENGINE_YOSYS): $(ENGINE)/stamps/synth.stamp
 	rm -rf $(ENGINE)/orfs
 	mkdir -p $(ENGINE)/logs
-	$(ENGINE_ORFS) do-yosys-canonicalize do-yosys
+	$(TIMED) --label "spmv_engine yosys" $(ENGINE_ORFS) do-yosys-canonicalize do-yosys
 
 $(ENGINE)/synth.odb: $(ENGINE_YOSYS) $(ENGINE)/abstract/spmv_slice.lef
 	$(ENGINE_FLOW) NETLIST=$(ENGINE_YOSYS) $(OPENROAD) -log $(ENGINE)/logs/synth.log flow/lib/synth.tcl
@@ -170,7 +170,7 @@ $(ENGINE)/stamps/gds.stamp: $(ENGINE)/final.odb FORCE
 $(ENGINE)/final.gds: $(ENGINE)/stamps/gds.stamp
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(ENGINE)/klayout.lyt --lef-files $(ENGINE_GDS_LEFS) --reference-dir $(ENGINE)
-	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=spmv_engine \
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(TIMED) --label "spmv_engine gds" klayout -zz -rd design_name=spmv_engine \
 	  -rd in_def=$(abspath $(ENGINE))/final.def -rd in_files="$(ENGINE_GDS_CELLS)" -rd seal_file= \
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ENGINE))/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/logs/gds.log 2>&1 || (tail -20 $(ENGINE)/logs/gds.log; exit 1)
@@ -187,4 +187,5 @@ $(ENGINE)/views/spmv_engine.lef: $(ENGINE)/stamps/views.stamp
 	done
 
 engine-signoff: $(ENGINE)/final.gds
-	signoff run signoff/spmv_engine.toml -j $(ENGINE_THREADS) --out $(BUILD)/signoff/spmv_engine
+	$(TIMED) --label "spmv_engine signoff" signoff run signoff/spmv_engine.toml -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/spmv_engine
