@@ -26,3 +26,22 @@ proc report_corner_timing {file corners} {
   close $stream
   puts [exec cat $file]
 }
+
+# HOLD REPAIR
+# A scan link, one flop's QN straight into its neighbour's SI, keeps about 17 ps of hold at FF before
+# any skew (33 ps clock to QN, 7 ps hold time, 10 ps of uncertainty), under the 20 ps that the other
+# paths keep on estimated wires. In r12's clock stage 4,599 of the 5,041 endpoints under that margin
+# were such links, and they took most of its 2,833 hold buffers. The links are repaired to a margin
+# of their own. Hold cells (HB*) are barred by the platform's *xp* pattern and freed for this alone.
+proc repair_hold {margin link_margin} {
+  set links [get_pins -hierarchical */SI]
+  set_false_path -hold -to $links
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  set keys(-to) $links
+  array set flags {}
+  set arg_error 0
+  sta::reset_path_cmd NULL {} [sta::parse_to_arg keys flags arg_error] min
+  repair_timing -hold -hold_margin $link_margin -max_buffer_percent 40
+  set_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+}

@@ -240,11 +240,9 @@ repair_timing -setup -skip_last_gasp
 # lite clock are repaired after this session with FF alone (flow/spmv_engine/hold.tcl).
 set_false_path -hold -from [get_clocks {lite_clk lite_clk_out}]
 set_false_path -hold -to [get_clocks {lite_clk lite_clk_out}]
-# The hold delay cells (HB*) are barred by the platform's *xp* pattern, and are freed for hold repair
-# alone.
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
-set_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+# Scan links keep 10 ps: the slice's whole run read its worst link 4.5 ps under the 20 ps that its
+# flow had kept on estimated wires (r10).
+repair_hold 20 10
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -8,8 +8,10 @@ load_stage_corners clock $corners
 file mkdir $::work/reports
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7. M7 over the slices is mostly taken by the slice pin straps.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Signals stay on M2 to M7. M7 over the slices is mostly taken by the slice pin straps. Clock nets
+# start on M4: in r12 the core root, with its double-spacing rule, ran 35 um along M2 between the
+# rails and ended in detailed routing's last short, against the M3 pad of a VDD stack.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $::work/reports/congestion.rpt -verbose
 
@@ -30,11 +32,9 @@ repair_timing -setup -skip_last_gasp
 # in this session's reports reads low on the paths that the lite clocks capture.
 set_false_path -hold -from [get_clocks {lite_clk lite_clk_out}]
 set_false_path -hold -to [get_clocks {lite_clk lite_clk_out}]
-# The hold delay cells (HB*) are barred by the platform's *xp* pattern, and are freed for hold repair
-# alone.
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
-set_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+# Scan links keep 10 ps: the slice's whole run read its worst link 4.5 ps under the 20 ps that its
+# flow had kept on estimated wires (r10).
+repair_hold 20 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::work/reports/congestion_incremental.rpt
 
@@ -48,8 +48,9 @@ write_db $::work/global_route.odb
 write_guides $::work/route.guide
 
 # DETAILED ROUTE
-# The router's stubborn-tile passes, from the seventh iteration on, grew past 40 GB in r10 with 25
-# markers left and were killed, so routing stops after six and leaves any markers to the report.
+# The router's stubborn-tile pass, which starts after the sixth iteration when markers are left, grew
+# from 10 to 32 GB in r10 with 20 markers, so routing stops after six and leaves any markers to the
+# report and the route fix.
 detailed_route -output_drc $::work/reports/route_drc.rpt -droute_end_iter 6 -verbose 1
 write_db $::work/detailed_route.odb
 

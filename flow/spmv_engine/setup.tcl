@@ -34,6 +34,7 @@ set pin_clearance 1.0           ;# centre channel pins kept this far from the sl
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_routing_layer M4
 
 # PLACEMENT
 set place_density 0.55
