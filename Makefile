@@ -106,7 +106,8 @@ slice-views: $(SLICE)/views/spmv_slice.lef
 slice-final: slice-gds slice-views
 
 $(SLICE)/stamps/scan.stamp: $(SLICE)/place.odb FORCE
-	@$(STAMP) $@ $(SLICE)/place.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/scan.tcl flow/lib/scan_chains.tcl
+	@$(STAMP) $@ $(SLICE)/place.def $(SLICE_SETUP) $(SLICE_SDC) flow/spmv_slice/scan.tcl flow/lib/scan_chains.tcl \
+	  flow/lib/enable_tree.tcl
 
 $(SLICE)/scan.odb: $(SLICE)/stamps/scan.stamp
 	$(SLICE_FLOW) $(OPENROAD) -log $(SLICE)/logs/scan.log flow/spmv_slice/scan.tcl

@@ -14,6 +14,8 @@ FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 # Insertion caps from the core_clk pin and skew over every flop of both levels, in ps
 INSERTION_LIMIT = {"core_clk": 595.0, "lite_clk": 714.0}
 SKEW_LIMIT = 100.0
+SLEW_LIMIT = 320.0
+SCAN_ENABLE = ("scan_enable_pins", "scan_enable_slew_ps", "scan_enable_setup_ps", "scan_enable_hold_ps")
 
 # ASAP7's clock gate gives its falling arc a condition on ENA and SE. With either held at 1 by case
 # analysis, OpenSTA then passes no rising edge and the gated flops lose their clock, so the session
@@ -90,6 +92,9 @@ def run_session(args, mode, corner, libs):
                     figures[group][words[1]] = dict(zip(words[2::2], words[3::2]))
                 elif len(words) == 2:
                     figures[words[0]] = float(words[1])
+                elif len(words) == 3 and words[0].startswith("scan_enable_"):
+                    figures[words[0]] = float(words[1])
+                    figures[words[0] + "_pin"] = words[2]
     return mode, corner, code, log, figures
 
 
@@ -97,6 +102,8 @@ def judge(mode, corner, code, log, figures):
     problems = []
     needed = ("unannotated_loaded", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "flops", "unclocked_flops")
     missing = [key for key in needed if key not in figures]
+    if mode == "shift":
+        missing += [key for key in SCAN_ENABLE if key not in figures]
     if code != 0 or missing:
         with open(log, errors="replace") as stream:
             tail = [line.rstrip() for line in stream if re.match(r"(Error|\[ERROR)", line)][-3:]
@@ -108,6 +115,16 @@ def judge(mode, corner, code, log, figures):
     for check in ("setup", "hold"):
         if figures[f"{check}_wns_ps"] < 0:
             problems.append(f"{check} slack {figures[f'{check}_wns_ps']:.1f} ps, TNS {figures[f'{check}_tns_ps']:.1f} ps")
+    if mode == "shift":
+        if not figures["scan_enable_pins"]:
+            problems.append("no scan flop SE pin found")
+        for check in ("setup", "hold"):
+            if figures[f"scan_enable_{check}_ps"] < 0:
+                problems.append(f"scan_en {check} slack {figures[f'scan_enable_{check}_ps']:.1f} ps at "
+                                f"{figures[f'scan_enable_{check}_ps_pin']}")
+        if figures["scan_enable_slew_ps"] > SLEW_LIMIT:
+            problems.append(f"scan_en slew {figures['scan_enable_slew_ps']:.1f} ps at "
+                            f"{figures['scan_enable_slew_ps_pin']}, limit {SLEW_LIMIT:.0f}")
     if figures["unclocked_flops"]:
         problems.append(f"{int(figures['unclocked_flops'])} of {int(figures['flops'])} flops have no clock")
     for name in INSERTION_LIMIT:
@@ -171,6 +188,12 @@ def main():
             sram = figures["macros"].get(name, {}).get("max_ps", "-")
             print(f"{mode:6} {corner:6} {name:9} {fields['flops']:>7} {latest:>13.1f} {earliest:>12.1f} "
                   f"{latest - earliest:>10.1f} {sram:>12}")
+    print()
+    for mode, corner, _, _, figures in outcomes:
+        if mode == "shift" and all(key in figures for key in SCAN_ENABLE):
+            print(f"{mode:6} {corner:6} scan_en to {int(figures['scan_enable_pins'])} SE pins: "
+                  f"setup {figures['scan_enable_setup_ps']:.1f} ps, hold {figures['scan_enable_hold_ps']:.1f} ps, "
+                  f"slew {figures['scan_enable_slew_ps']:.1f} ps at {figures['scan_enable_slew_ps_pin']}")
     print()
 
     problems = [problem for outcome in outcomes for problem in judge(*outcome)]

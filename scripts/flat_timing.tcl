@@ -86,6 +86,45 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
 elapsed timed
 
+# SCAN ENABLE
+# In shift mode scan_en is free, so its tree to every SE pin of both levels is timed here from the
+# engine port at the shift clock.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set enable_pins [get_pins -hierarchical */SE -filter "lib_pin_name == SE"]
+  set scan_pins {}
+  foreach pin $enable_pins {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_pins $pin
+    }
+  }
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  foreach pin $scan_pins {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $results "scan_enable_pins [llength $scan_pins]"
+  puts $results [format "scan_enable_slew_ps %.1f %s" $worst_slew $worst_slew_pin]
+  foreach {side name} {max setup min hold} {
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side -slack_max 1e30] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      error "no $name path from scan_en"
+    }
+    puts $results [format "scan_enable_%s_ps %.1f %s" $name [get_property $worst slack] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+}
+
 # INSERTION DELAY AND SKEW
 # Latency is the late arrival of the active edge at each flop's clock pin, less the clock's own edge
 # time, so lite_clk counts from the core_clk pin through the clock gate. core_clk also reaches the

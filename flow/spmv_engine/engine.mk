@@ -113,7 +113,8 @@ engine-views: $(ENGINE)/views/spmv_engine.lef
 engine-final: engine-gds engine-views
 
 $(ENGINE)/stamps/scan.stamp: $(ENGINE)/place.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/place.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/spmv_engine/scan.tcl flow/lib/scan_chains.tcl
+	@$(STAMP) $@ $(ENGINE)/place.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/spmv_engine/scan.tcl flow/lib/scan_chains.tcl \
+	  flow/lib/enable_tree.tcl
 
 $(ENGINE)/scan.odb: $(ENGINE)/stamps/scan.stamp
 	$(ENGINE_FLOW) $(OPENROAD) -log $(ENGINE)/logs/scan.log flow/spmv_engine/scan.tcl

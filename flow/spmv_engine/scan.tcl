@@ -1,6 +1,7 @@
 source flow/spmv_engine/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/scan_chains.tcl
+source flow/lib/enable_tree.tcl
 
 load_stage place $slow_corner
 set block [ord::get_db_block]
@@ -271,6 +272,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $stream
 puts "scan: [llength $core_flops] core flops and [llength $lite_flops] lite flops in $chains segments, lite flops on chain $lite_chain"
+
+# SCAN ENABLE
+build_enable_tree scan_en 24 BUFx12f_ASAP7_75t_L
 
 # LEGALIZE AND REPAIR
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/spmv_slice/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/scan_chains.tcl
+source flow/lib/enable_tree.tcl
 
 load_stage place $slow_corner
 
@@ -14,6 +15,9 @@ write_scan_chains $chains scan_in scan_out $::work/scan_chains.txt
 set_dont_touch [get_nets core_clk]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 unset_dont_touch [get_nets core_clk]
+
+# SCAN ENABLE
+build_enable_tree scan_en 24 BUFx12f_ASAP7_75t_L
 
 # LEGALIZE AND REPAIR
 detailed_placement
