@@ -9,14 +9,14 @@
 # 20 ps on estimated wires, which the extracted layout did not keep on these paths.
 #
 # This stage keeps port_hold_margin of hold slack at the engine level on every path from an input
-# port clocked by core_clk, at each corner, on the extracted layout. A path short of it gets a hold
-# delay cell (HB*) in front of the path's second cell input, the first after the cell that the port
-# drives, so that only that port's paths are delayed. The cell is the smallest that brings every
-# port path through that pin to the margin while the setup slack at SS through it stays at
-# port_setup_floor or more, or else the largest that keeps that floor; what is left short is listed
-# in reports/hold_fix_choice.txt. The lite clocks' ports are left out: with several corners in one
-# session their generated clocks take the slow latency at the fast corner (see hold.tcl), and their
-# paths met hold by 11.3 ps or more at FF in r12's sign-off.
+# port clocked by core_clk, at each corner, on the extracted layout. A path short of it gets a buffer
+# or hold delay cell in front of the path's second cell input, the first after the cell that the port
+# drives, so that only that port's paths are delayed, or else in front of each short endpoint. The
+# cell is the smallest that brings every port path through that pin to the margin while the setup
+# slack at SS through it stays at port_setup_floor or more, or else the largest that keeps that
+# floor; what is left short is listed in reports/hold_fix_choice.txt. The lite clocks' ports are left
+# out: with several corners in one session their generated clocks take the slow latency at the fast
+# corner (see hold.tcl), and their paths met hold by 11.3 ps or more at FF in r12's sign-off.
 #
 # Two sessions, as in the ECO stage (flow/lib/eco.tcl), since a database written after extraction
 # lost wire segments in its GDS (r09). HOLD_FIX_STEP=choose extracts repaired.odb, times it at SS,
@@ -31,7 +31,9 @@ source flow/lib/corners.tcl
 
 set port_hold_margin 25.0      ;# ps, at the engine level at each corner
 set port_setup_floor 10.0      ;# ps, setup slack at SS kept through a pin that gets a cell
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# A BUFx2 comes first: most short port paths lack 1 to 5 ps, and in r13 an HB1 took 22 ps of setup
+# at SS from nf_tready's registers, which had 23 to 28 ps.
+set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set corners {SS TT FF}
 set ::clock_tree_built 1
 file mkdir $::work/reports
@@ -65,20 +67,21 @@ if {$::env(HOLD_FIX_STEP) eq "choose"} {
     read_spef -corner $corner $::work/reports/hold_fix.spef
   }
 
-  # Worst hold slack in ps, over the corners, of the paths from input ports through one pin
-  proc port_hold_slack {pin} {
+  # Worst hold slack in ps, over the corners,
+  # of the paths from input ports through one pin (or, with -to, ending on it)
+  proc port_hold_slack {pin {key -through}} {
     set worst 1e9
     foreach corner $::corners {
-      foreach path [find_timing_paths -from [all_inputs] -through $pin -path_delay min -corner $corner] {
+      foreach path [find_timing_paths -from [all_inputs] $key $pin -path_delay min -corner $corner] {
         set worst [expr {min($worst, [get_property $path slack])}]
       }
     }
     return $worst
   }
   # Worst setup slack in ps at SS of the paths through one pin
-  proc setup_slack {pin} {
+  proc setup_slack {pin {key -through}} {
     set worst 1e9
-    foreach path [find_timing_paths -through $pin -path_delay max -corner SS] {
+    foreach path [find_timing_paths $key $pin -path_delay max -corner SS] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
@@ -133,6 +136,49 @@ if {$::env(HOLD_FIX_STEP) eq "choose"} {
       }
     }
   }
+  # Tries the hold cells in front of one pin, smallest first, and keeps the smallest that brings the
+  # port paths through it to the margin while setup at SS through it keeps the floor, or else the
+  # largest that keeps the floor. Returns the cell kept, or nothing, and the hold slack left.
+  proc try_hold_cells {pin label ends {key -through}} {
+    global report count
+    set hold_x [port_hold_slack $pin $key]
+    set setup_x [setup_slack $pin $key]
+    lassign [pin_centre [db_iterm $pin]] x y
+    set inst ""
+    set kept ""
+    set hold $hold_x
+    foreach cell $::hold_cells {
+      if {$inst eq ""} {
+        set inst [insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+                    -buffer_name $::block_name_prefix\_$count -net_name $::block_name_prefix\_net_$count]
+      } else {
+        replace_cell $inst $cell
+      }
+      estimate_cell_nets $inst
+      set hold [port_hold_slack $pin $key]
+      set setup [setup_slack $pin $key]
+      puts $report [format "  %s with %s: hold %.1f ps (was %.1f), SS setup %.1f ps (was %.1f), for %s" \
+                      $label $cell $hold $hold_x $setup $setup_x [join $ends {, }]]
+      if {$setup < $::port_setup_floor} break
+      set kept $cell
+      if {$hold >= $::port_hold_margin} break
+    }
+    if {$kept eq ""} {
+      remove_buffers [list [get_full_name $inst]]
+      foreach net [get_nets -of_objects $pin] {
+        est::estimate_parasitic_net $net
+      }
+      return [list "" $hold_x]
+    }
+    if {[get_name [get_lib_cells -of_objects $inst]] ne $kept} {
+      replace_cell $inst $kept
+      estimate_cell_nets $inst
+      set hold [port_hold_slack $pin $key]
+    }
+    incr count
+    return [list $kept $hold]
+  }
+
   set report [open $::work/reports/hold_fix_choice.txt w]
   set pins [short_paths $report]
   set chosen [open $::work/reports/hold_fix.txt w]
@@ -140,47 +186,35 @@ if {$::env(HOLD_FIX_STEP) eq "choose"} {
   set short 0
   dict for {name entry} $pins {
     set pin [dict get $entry pin]
-    set hold_x [port_hold_slack $pin]
-    set setup_x [setup_slack $pin]
-    lassign [pin_centre [db_iterm $pin]] x y
-    set inst ""
-    set kept ""
-    foreach cell $hold_cells {
-      if {$inst eq ""} {
-        set inst [insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] \
-                    -buffer_name ${block_name_prefix}_$count -net_name ${block_name_prefix}_net_$count]
-      } else {
-        replace_cell $inst $cell
+    set ends [lsort -unique [dict get $entry ends]]
+    lassign [try_hold_cells $pin $name $ends] kept hold
+    if {$kept ne ""} {
+      puts $chosen [list $name $kept]
+      if {$hold < $port_hold_margin} {
+        puts $report "  $name: $kept is the largest cell that keeps the setup floor, short of the margin"
+        incr short
       }
-      estimate_cell_nets $inst
-      set hold [port_hold_slack $pin]
-      set setup [setup_slack $pin]
-      puts $report [format "  %s with %s: hold %.1f ps (was %.1f), SS setup %.1f ps (was %.1f), for %s" \
-                      $name $cell $hold $hold_x $setup $setup_x \
-                      [join [lsort -unique [dict get $entry ends]] {, }]]
-      if {$setup < $port_setup_floor} break
-      set kept $cell
-      if {$hold >= $port_hold_margin} break
-    }
-    if {$kept eq ""} {
-      remove_buffers [list [get_full_name $inst]]
-      foreach net [get_nets -of_objects $pin] {
-        est::estimate_parasitic_net $net
-      }
-      puts $report "  $name: no hold cell keeps $port_setup_floor ps of setup at SS, left short"
-      incr short
+      flush $report
       continue
     }
-    if {[get_name [get_lib_cells -of_objects $inst]] ne $kept} {
-      replace_cell $inst $kept
-      estimate_cell_nets $inst
+
+    # A pin that takes no cell shares its setup-critical paths with the short ones. The short paths
+    # then get their cells at their endpoints, where only the paths into that register are delayed.
+    puts $report "  $name: no hold cell keeps $port_setup_floor ps of setup at SS, endpoints tried"
+    foreach end $ends {
+      set end_pin [get_pins [string map {[ {\[} ] {\]}} $end]]
+      lassign [try_hold_cells $end_pin $end [list $end] -to] kept hold
+      if {$kept eq ""} {
+        puts $report "  $end: no hold cell keeps $port_setup_floor ps of setup at SS, left short"
+        incr short
+        continue
+      }
+      puts $chosen [list $end $kept]
+      if {$hold < $port_hold_margin} {
+        puts $report "  $end: $kept is the largest cell that keeps the setup floor, short of the margin"
+        incr short
+      }
     }
-    if {$hold < $port_hold_margin} {
-      puts $report "  $name: $kept is the largest cell that keeps the setup floor, short of the margin"
-      incr short
-    }
-    puts $chosen [list [get_full_name $pin] $kept]
-    incr count
     flush $report
   }
   close $chosen
@@ -195,7 +229,7 @@ if {$::env(HOLD_FIX_STEP) ne "apply"} { error "hold_fix: HOLD_FIX_STEP must be c
 
 load_stage repaired $slow_corner
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 set stream [open $::work/reports/hold_fix.txt]
