@@ -63,7 +63,7 @@ slice-floorplan: $(SLICE)/floorplan.odb
 slice-global-place: $(SLICE)/global_place.odb
 slice-place: $(SLICE)/place.odb
 
-$(SLICE)/stamps/synth.stamp: $(KIT)/config.mk FORCE
+$(SLICE)/stamps/synth.stamp: $(KIT)/config.mk $(BUILD)/stamps/threads.stamp FORCE
 	@$(STAMP) $@ $(SLICE_RTL) $(SLICE_SETUP) flow/spmv_slice/config.mk flow/lib/synth.tcl flow/lib/scan.tcl \
 	  --value "dont_use=$(SLICE_DONT_USE)"
 

@@ -51,7 +51,7 @@ $(ENGINE)/abstract/spmv_slice.lef: $(ENGINE)/stamps/abstract.stamp
 endif
 
 # SYNTHESIS
-$(ENGINE)/stamps/synth.stamp: $(KIT)/config.mk FORCE
+$(ENGINE)/stamps/synth.stamp: $(KIT)/config.mk $(BUILD)/stamps/threads.stamp FORCE
 	@$(STAMP) $@ $(ENGINE_RTL) design.json $(ENGINE_SETUP) flow/spmv_engine/config.mk flow/spmv_engine/canonicalize.tcl \
 	  flow/lib/synth.tcl flow/lib/scan.tcl --value "dont_use=$(ENGINE_DONT_USE)"
 
