@@ -184,6 +184,7 @@ check-256x64:
 
 include flow/spmv_engine/engine.mk
 include signoff.mk
+include handoff.mk
 
 # LAYOUT PICTURES
 # The routed pictures in runs/ are rendered from each level's final database and cut to 256 colours

@@ -21,7 +21,12 @@ set lines [split [read $source] \n]
 close $source
 set view_sdc $views/${design}_views.sdc
 set stream [open $view_sdc w]
-puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\b}] \n]
+# Tcl reads \b in a pattern as a backspace, and the word boundary is \y.
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}]
+if {[lsearch -regexp $lines {set_driving_cell}] >= 0} {
+  error "set_driving_cell left in $view_sdc"
+}
+puts $stream [join $lines \n]
 close $stream
 
 # PARASITICS
