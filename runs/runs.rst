@@ -150,9 +150,18 @@ Runs
      - 0
      - 0 after the hold fix's routing
      - 5,443 (top cells)
+   * - r14
+     - spmv_engine trials on r13's databases: clock nets from M4, scan links repaired to 10 ps, scan enable tree
+     - detailed routing (trial), clock stage, scan stage
+     - +9.2 (global routes, after repair)
+     - 0
+     - +13.6 (FF, global routes)
+     - 0
+     - 0 router markers in the fifth iteration
+     -
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r13``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r14``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.
