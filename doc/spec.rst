@@ -315,11 +315,12 @@ south slices are placed MX, so that their port edge faces north.
      - 4 x 120 + 3 x 12 by 2 x 114 + 30
      - 516 x 258 um
 
-The first synthesis fixes these numbers. Channels between slice columns are
-plain and at most 12 um wide, and hold no cells, because their rows would get no
-taps. The centre channel carries the clock, the resets and the AXI4-Lite signals
-from the south edge up to the spine. The clock divider, the lite clock gate and
-both reset synchronizers sit in the spine at the top of the centre channel.
+The first synthesis fixed these numbers (see Planned size). Channels between
+slice columns are plain and at most 12 um wide, and hold no cells, because their
+rows would get no taps. The centre channel carries the clock, the resets and the
+AXI4-Lite signals from the south edge up to the spine. The clock divider, the
+lite clock gate and both reset synchronizers sit in the spine at the top of the
+centre channel.
 
 Frontier and tile-load pins are on the west edge at the spine's height,
 next-frontier pins on the east edge at the spine's height, and the AXI4-Lite,
@@ -338,6 +339,139 @@ below the accumulators.
 Slices route signals and power on M1 to M6, with their VDD and VSS pins as M6
 straps. The top routes signals up to M7 and puts power on M7, M8 and M9. The M7
 straps land on the slices' M6 pins.
+
+Planned size
+------------
+
+The first estimate, made before any synthesis, was 26,000 cells a slice and
+16,000 at the top, and the outline table above rests on it. ``LANES`` is set
+within 3 to 6 to bring the first synthesized slice nearest that estimate. The
+first slice synthesis (r01) gave 41,473 cells at ``LANES`` = 4 and 37,504 at
+``LANES`` = 3, so ``LANES`` is 3 and we plan on about 37,500 cells a slice and
+about 30,000 at the top. The function was neither cut nor padded to meet the
+first estimate.
+
+.. list-table:: Standard cells
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Plan
+     - Synthesized (r10)
+   * - slice
+     - 26,000
+     - 37,500
+     - 37,549
+   * - top, slices excluded
+     - 16,000
+     - 30,000
+     - 30,006
+   * - engine, eight slices and the top
+     - 224,000
+     - 330,000
+     - 330,398
+
+The synthesized counts are the flow's own (``make slice-synth`` and
+``make engine-synth``), as written to ``reports/synth_cells.txt`` in each
+level's build folder. At 53% they gave a slice outline of 132.354 x 126.360 um,
+and with it an engine of 565.866 x 282.960 um, where the first estimate had
+120 x 114 um and 516 x 258 um.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow flattens each level in synthesis, so the counts by unit come from a
+second synthesis of the same RTL with the hierarchy kept
+(``scripts/unit_cells.sh``). It reads the flow's file lists and maps to the same
+LVT and SLVT cells with the flow's Liberty, dont-use list, ABC script and clock
+period, then counts the cells under every module instance.
+
+.. list-table:: Slice, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - bank write FIFOs, four (``u_accumulate.g_bank[*].u_fifo``)
+     - 9,698
+     - 24.3%
+   * - masked accumulate, bitmaps and drain (rest of ``u_accumulate``)
+     - 11,752
+     - 29.5%
+   * - tile FIFO, 4 x 256 bits (``u_tile_load.u_fifo``)
+     - 5,372
+     - 13.5%
+   * - tile-load control (rest of ``u_tile_load``)
+     - 438
+     - 1.1%
+   * - fetch (``u_fetch``)
+     - 5,167
+     - 13.0%
+   * - frontier FIFO (``u_frontier``)
+     - 2,949
+     - 7.4%
+   * - sort-merge (``u_sort_merge``)
+     - 2,736
+     - 6.9%
+   * - column intersect (``u_intersect``)
+     - 1,007
+     - 2.5%
+   * - boundary registers, status and probes
+     - 755
+     - 1.9%
+   * - total
+     - 39,874
+     - 100%
+
+.. list-table:: Top, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - merge tree, four first-level nodes (``u_merge_tree.g_first[*]``)
+     - 15,798
+     - 50.2%
+   * - merge tree, second level, root and tree logic
+     - 3,416
+     - 10.9%
+   * - slice counters, eight (``g_slice[*].u_counters``)
+     - 5,040
+     - 16.0%
+   * - spine column stages and return chains (``u_spine``)
+     - 2,343
+     - 7.4%
+   * - AXI4-Lite registers (``u_control``)
+     - 1,682
+     - 5.3%
+   * - tile-load ingress (``u_tile_load``)
+     - 1,281
+     - 4.1%
+   * - next-frontier output (``u_nf_output``)
+     - 927
+     - 2.9%
+   * - frontier ingress (``u_frontier``)
+     - 922
+     - 2.9%
+   * - clocking, reset synchronizers and top glue
+     - 42
+     - 0.1%
+   * - total
+     - 31,451
+     - 100%
+
+The eight credit FIFOs of the first-level nodes hold 14,856 of the top's cells.
+The shares are the figures to use, because the hierarchical totals lie above the
+flat ones, by 6.2% at the slice (39,874 against 37,549) and by 4.8% at the top
+(31,451 against 30,006). Both slice runs have 6,133 flops. At the top the flat
+run has 30 fewer, because with the modules merged it removes the slice-number
+bits that are constant in the second-level and root FIFOs (22 flops) and the
+first-level FIFOs' write-ready flops, whose outputs are not used (8). The rest
+is logic and buffers. With the hierarchy kept, nothing is shared or simplified
+across a module boundary, and ABC maps each module alone with its outputs taken
+as loaded ports, so 298 buffers in the slice and 2,441 in the top drive an
+output port of their own module (the spine has 1,129 buffers for its 1,124
+flops).
 
 Budgets
 -------
@@ -369,9 +503,8 @@ Budgets
      - SLVT at most 35% of cells
      - LVT is the base library
    * - cells
-     - 26,000 per slice and 16,000 at the top (estimates)
-     - ``LANES`` is set within 3 to 6 to bring the first synthesized slice
-       nearest 26,000
+     - about 37,500 per slice and 30,000 at the top
+     - first synthesis at ``LANES`` = 3 (see Planned size)
 
 Credit and FIFO depths
 ----------------------
