@@ -498,7 +498,7 @@ Budgets
    * - static IR drop
      - 1.0% in a slice, 2.0% in the top grid
      - 3% in all, since the drops of the two levels add. Every SRAM macro is
-       taken at 2.5 mW.
+       taken at 2.5 mW above the power of its own view.
    * - Vt
      - SLVT at most 35% of cells
      - LVT is the base library
