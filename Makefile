@@ -161,10 +161,12 @@ $(SLICE)/views/spmv_slice.lef: $(SLICE)/stamps/views.stamp
 	  $(SLICE_FLOW) CORNER=$$corner $(OPENROAD) -log $(SLICE)/logs/views_$$corner.log flow/spmv_slice/views.tcl || exit 1; \
 	done
 
+# A whole run writes its figures to runs/signoff.csv (--record), which a release run then compares.
 SIGNOFF_JOBS ?= 4
 
 slice-signoff: $(SLICE)/final.gds
-	$(TIMED) --label "spmv_slice signoff" signoff run signoff/spmv_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/spmv_slice
+	$(TIMED) --label "spmv_slice signoff" signoff run signoff/spmv_slice.toml -j $(SIGNOFF_JOBS) --record \
+	  --out $(BUILD)/signoff/spmv_slice
 
 # SLICE CHECKS
 

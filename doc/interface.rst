@@ -171,6 +171,24 @@ is vertex ``ROW_BASE + 8r + s``, where ``ROW_BASE`` is the engine's copy
 described under the register map. Every vertex sent is marked visited, so a
 later level never sends it again until the bitmaps are cleared or reloaded.
 
+Next-frontier rate
+~~~~~~~~~~~~~~~~~~
+
+The merge tree passes one beat per cycle. Once the first beat of a level has
+been offered, ``nf_tvalid`` stays high until the level's END beat has been
+taken, so a sink that holds ``nf_tready`` high takes the rest of the level at
+one beat per cycle. How long the first beat of a level takes depends on the
+work in the slices, and no bound is given for it.
+
+When bits 15:8 of ``STATUS`` read 0 in a read issued 12 or more ``core_clk``
+cycles after the last frontier beat was accepted, every slice has passed all of
+its beats, END beats included, to the merge tree. The 12 cycles cover the way
+of a beat to the farthest slice and of its busy flag back to ``STATUS``. Those
+beats then leave without a gap, also across the boundaries between levels.
+After a stall, a beat is taken at the first rising edge of ``core_clk`` with
+``nf_tready`` high, and at every edge after it while ``nf_tready`` stays high,
+until the last of those END beats has been taken.
+
 Port rules across interfaces
 ----------------------------
 

@@ -70,6 +70,7 @@ module spmv_engine_tb;
   localparam int LITE_RESET_CYCLES = 4;
 
   localparam int STALL_CYCLES = 20000;
+  localparam int QUEUED_LEVELS = 12;
   localparam int WATCHDOG_CYCLES = 2000000;
 
   // PORTS
@@ -297,6 +298,18 @@ module spmv_engine_tb;
   int           core_edges_after_release;
   bit           nf_waiting;
   logic [64:0]  nf_waiting_beat;
+  bit           nf_in_level;          // a level's first beat has been taken and its END has not
+  bit           nf_level_held;        // nf_tready was low inside that level
+  bit           nf_gap_seen;
+  int           nf_level_first;
+  int           nf_level_beats;
+  real          nf_rate_lowest;
+  bit           burst_watch;          // queued levels leaving after the sink is released
+  bit           burst_gap_seen;
+  int           burst_target;
+  int           burst_first;
+  int           burst_last;
+  int           burst_beats;
 
   // SCOREBOARD
   typedef struct packed {
@@ -470,6 +483,13 @@ module spmv_engine_tb;
       if (nf_waiting && core_rst_n && !(nf_tvalid && {nf_tlast, nf_tdata} == nf_waiting_beat)) begin
         fail("nf_tvalid fell or nf_tdata changed before the beat was taken");
       end
+      if (nf_in_level && core_rst_n && !nf_tvalid && !nf_gap_seen) begin
+        fail($sformatf("nf_tvalid low inside a level, %0d beats after the level's first beat", nf_level_beats));
+        nf_gap_seen = 1'b1;
+      end
+    end
+    if (nf_in_level && !nf_tready) begin
+      nf_level_held = 1'b1;
     end
     nf_waiting = core_rst_n && nf_tvalid && !nf_tready;
     nf_waiting_beat = {nf_tlast, nf_tdata};
@@ -512,6 +532,23 @@ module spmv_engine_tb;
     end
     if (nf_fire) begin
       check_beat(nf_tdata, nf_tlast);
+      nf_level_beat(nf_tlast);
+    end
+    if (burst_watch && nf_tready) begin
+      if (burst_beats == 0 && !burst_gap_seen) begin
+        burst_first = cycle;
+      end
+      if (nf_fire) begin
+        burst_beats++;
+      end else if (!burst_gap_seen) begin
+        fail($sformatf("queued levels: no next-frontier beat %0d cycles after nf_tready rose, %0d of %0d levels sent",
+                       cycle - burst_first, levels_done - (burst_target - QUEUED_LEVELS), QUEUED_LEVELS));
+        burst_gap_seen = 1'b1;
+      end
+      if (levels_done >= burst_target) begin
+        burst_watch = 1'b0;
+        burst_last = cycle;
+      end
     end
     if (fr_fire || tl_fire || nf_fire) begin
       last_progress = cycle;
@@ -974,6 +1011,8 @@ module spmv_engine_tb;
     saturate_arm = 1'b0;
     saturate_active = 1'b0;
     nf_waiting = 1'b0;
+    nf_in_level = 1'b0;
+    burst_watch = 1'b0;
     products_known = 1'b1;
     error_column_slices = 8'h0;
     snapshot_valid = 1'b0;
@@ -1387,6 +1426,76 @@ module spmv_engine_tb;
       $display("FIGURE lane_rate %0.3f", lowest);
     end else begin
       $display("FIGURE lane_rate_new_rows %0.3f", lowest);
+    end
+  endtask
+
+  function automatic void nf_rate_window(input int beats, input int cycles);
+    real rate;
+    rate = real'(beats) / real'(cycles);
+    if (rate < nf_rate_lowest) begin
+      nf_rate_lowest = rate;
+    end
+  endfunction
+
+  // A level counts toward nf_rate when nf_tready stayed high from its first beat to its END.
+  function automatic void nf_level_beat(input logic last);
+    if (!nf_in_level) begin
+      nf_level_first = cycle;
+      nf_level_beats = 0;
+      nf_level_held = 1'b0;
+      nf_gap_seen = 1'b0;
+    end
+    nf_level_beats++;
+    nf_in_level = !last;
+    if (last && nf_level_beats > 1 && !nf_level_held) begin
+      $display("next frontier: %0d beats in %0d cycles", nf_level_beats, cycle - nf_level_first + 1);
+      nf_rate_window(nf_level_beats, cycle - nf_level_first + 1);
+    end
+  endfunction
+
+  // Empty frontiers queue up behind a held sink until every slice has passed its END beats to the
+  // merge tree. After the release they must leave at one beat per cycle, from the first edge with
+  // nf_tready high, across every level boundary.
+  task automatic queued_levels();
+    logic [31:0] status;
+    int polls;
+    sink_saved_mode = sink_mode;
+    sink_mode = 2;
+    burst_target = levels_done + QUEUED_LEVELS;
+    for (int level = 0; level < QUEUED_LEVELS; level++) begin
+      void'(push_level(0, 0, 0, 0, 1'b0, 1'b1, 1'b1, 1'b0));
+      fr_queue.push_back({1'b1, 1'b1, 32'h0, END_ID});
+      fr_pushed++;
+    end
+    wait_sent(fr_pushed, 0, "queued empty frontiers");
+    wait_cycles(12);                          // the busy flags show a new beat up to 11 cycles late
+
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 100) begin
+        fatal($sformatf("queued levels: STATUS stays %h, a slice stays busy behind the held sink", status));
+      end
+    end while (!abort && status[15:8] != 8'h00);
+
+    @(negedge core_clk);
+    burst_beats = 0;
+    burst_gap_seen = 1'b0;
+    burst_watch = 1'b1;
+    sink_mode = sink_saved_mode;
+    wait_streams_idle("queued levels");
+    if (abort) begin
+      return;
+    end
+    $display("queued levels: %0d beats in %0d cycles after nf_tready rose", burst_beats, burst_last - burst_first + 1);
+    nf_rate_window(burst_beats, burst_last - burst_first + 1);
+  endtask
+
+  task automatic nf_rate();
+    $display("FIGURE nf_rate %0.3f", nf_rate_lowest);
+    if (nf_rate_lowest < 1.0) begin
+      fail($sformatf("next-frontier rate %0.3f, one beat per cycle required", nf_rate_lowest));
     end
   endtask
 
@@ -2261,6 +2370,9 @@ module spmv_engine_tb;
     read_hold = 0;
     resume_watch = 1'b0;
     resume_cycle = 0;
+    nf_rate_lowest = 1.0e9;
+    burst_first = 0;
+    burst_last = 0;
     level_start_cycle = 0;
     core_rise_time = 0;
     lite_rise_time = 0;
@@ -2339,6 +2451,10 @@ module spmv_engine_tb;
     if (test_name == "resets") begin
       error_window();
       scan_shift();
+    end
+    if (test_name == "workload") begin
+      queued_levels();
+      nf_rate();
     end
     wait_idle("end of the run");
     check_counters("end of the run");

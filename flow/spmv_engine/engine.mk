@@ -188,5 +188,5 @@ $(ENGINE)/views/spmv_engine.lef: $(ENGINE)/stamps/views.stamp
 	done
 
 engine-signoff: $(ENGINE)/final.gds
-	$(TIMED) --label "spmv_engine signoff" signoff run signoff/spmv_engine.toml -j $(SIGNOFF_JOBS) \
+	$(TIMED) --label "spmv_engine signoff" signoff run signoff/spmv_engine.toml -j $(SIGNOFF_JOBS) --record \
 	  --out $(BUILD)/signoff/spmv_engine
