@@ -239,6 +239,52 @@ where the check asks for 0; flat timing gives the figure. They
 share the registers' setup paths from the merge tree, which no delay cell can
 leave alone. The clean build gives their figures on its own routing.
 
+Next-frontier rate and mutant 13
+--------------------------------
+
+Mutant 13 (first-level merge node 1 advances only on ``out_ready``) holds a
+beat one cycle longer when the node's output register is empty and the next
+FIFO is full. A trace of all eleven bench runs showed that this state arises
+only at a level boundary behind a held sink, and that it changed no port
+stream. The interface note now gives the path's rate (one beat per cycle from
+a level's first beat until its END, and from the first ``core_clk`` edge with
+``nf_tready`` high after a stall, once ``STATUS`` bits 15:8 read 0). The bench
+checks the first part in every run, and the workload run adds a stall behind
+twelve queued levels and prints ``FIGURE nf_rate``.
+``signoff run signoff/spmv_engine.toml --only lock,design,bench,mutants -j 4``:
+
+.. code-block:: text
+
+   workload   next frontier: 2881 beats in 2881 cycles
+              queued levels: 12 beats in 12 cycles after nf_tready rose
+              FIGURE nf_rate 1.000
+   mutant 13  FAIL at cycle 9169 (8645896): queued levels: no next-frontier beat 8 cycles after nf_tready rose, 8 of 12 levels sent
+              FIGURE nf_rate 0.923
+   mutants    27 of 30 caught (90%), survivors 0, 7 and 15; control logic 20 of 20
+
+Before the mutant run, the check was seen to fail on three planted faults in
+scratch copies of the RTL: mutant 13 written by hand, a next-frontier output
+stage that takes a beat only every second cycle (``nf_rate 0.500``), and
+slice busy flags held high behind the sink (``STATUS stays 0000ff01``).
+``bench_cycles`` rises from 9,131 to 9,339 with the added phase.
+
+Hand-off views
+--------------
+
+A review of the views for ``make handoff`` found that the views stage never
+took ``set_driving_cell`` out of the view constraints: the filter's ``\b`` is
+a backspace in Tcl, not a word boundary. Every slice and engine view of r07
+to r13 therefore carried the BUFx4's delay in its arcs. Without it the slice's
+SS view moves by -19.6 ps in clock to output, +14.4 to +15.4 ps in setup and
+-15.3 to -16.2 ps in hold (mean over the arcs), so the old views gave the
+slices about 15 ps too little setup time, 15 ps too much hold time and 20 ps
+too much clock to output at SS. The engine's
+``clock_tree_path`` arcs also left out the slices' own trees (SS 263.7 to
+304.4 ps), and now give the whole insertion (SS 427.7 to 511.3 ps rise on
+r13). The engine LEF's supply pins now carry the M8 straps as well as the M9
+ones. The slice's SS latency window for the engine's balance moves from a mean
+of 228.3 to 207.8 ps.
+
 Thread count
 ------------
 

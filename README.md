@@ -30,13 +30,14 @@ The figures come from the engine's run r13 and the slice's run r10, at commit
 | Engine SIGNOFF | PASS | **PASS** (29 checks) | r13 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
+| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r14 |
 | Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 30,006 | r10 / r13 |
 | Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r10 / r13 |
 | Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r13, `check_engine_floorplan` |
 | Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r13, `check-scan-slice`, `check-scan-engine` |
 | SLVT share | at most 35% of cells | 4.4% slice, 6.8% top, 4.6% engine with slices | r13, `check_vt_mix` |
 | 256x64 macro instances | none | none | r13, `check-no-256x64` |
-| Mutants caught, all / control logic | at least 85% / 70% | engine 86.7% (26 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | engine r13, slice r10 |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | engine r14 (`--only lock,design,bench,mutants`), slice r10 |
 | Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | engine r13, slice r10 whole runs |
 | Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.7 mW (estimates) | r10 / r13 |
 
@@ -72,7 +73,8 @@ reason from a report, a review or a failing test (`doc/notes.rst`).
   clean build is not yet known.
 - Mutants: mutant 15 (a row-index SRAM enable held on) survives, because the
   `design` check refuses a bench that reaches inside the design (r10).
-  Mutants 0 and 7 are equivalent by reasoning (r06).
+  Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13 is caught since
+  the next-frontier rate is specified and checked (r14).
 - Integration notes: `doc/integration.rst` gives r13's figures, which the clean
   build will replace.
 
