@@ -39,7 +39,9 @@ Clocks and resets
      - Both 0 in functional mode. Both 1 in scan shift.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - Sixteen scan chains. ``scan_out`` is 0 in functional mode.
+     - Sixteen scan chains. ``scan_out`` is tied to 0 in the RTL. In the netlist each
+       port is driven by the last flop of its chain, so it toggles in functional
+       mode and must be ignored outside shift.
 
 Frontier input (``fr_``, AXI4-Stream, west edge)
 ------------------------------------------------
