@@ -295,9 +295,19 @@ stage's wall time and peak memory to ``build/stage_times.txt``. ``make
 signoff`` runs the slice's sign-off beside the engine's flow, at 3 jobs, and
 the engine's at 13.
 
+The slice's route stage was run twice at 12 threads from the same clock
+database, once by the clean build (r15) and once again in a folder of its own
+with the same scripts and kit:
+
+.. code-block:: text
+
+   markers after each iteration, both runs: 13,372  1,798  1,237  25  1  0
+   sha256 of routed.def, both runs:          2bd7f3be1fdc276db552...
+   routed.def, routed.v and route.guide:     byte for byte the same (cmp)
+   wall time 35.5 and 43.5 min, peak 17.3 and 17.2 GB (the second beside the engine's routing)
+
 Not done
 --------
 
 No trial was signed off, and none of the trials ran the whole chain from the
-scan stage to the ECO with every fix; the clean build (r15) is the first. The
-repeat of one routing stage from one database is in r15.
+scan stage to the ECO with every fix; the clean build (r15) is the first.
