@@ -1,34 +1,36 @@
 name,figure,value
-spmv_engine,bench_cycles,9131
+spmv_engine,bench_cycles,9339
 spmv_engine,bench_first_product_cycles,5
 spmv_engine,bench_lane_rate,1
 spmv_engine,bench_lane_rate_new_rows,1
-spmv_engine,cell_area_um2,5443.46
+spmv_engine,bench_nf_rate,1
+spmv_engine,cell_area_um2,5109.39
 spmv_engine,core_area_um2,160117
 spmv_engine,die_area_um2,160117
 spmv_engine,excepted_endpoints,24
 spmv_engine,exceptions,4
-spmv_engine,hold_slack_ns,0.012473
+spmv_engine,hold_slack_ns,0.004836
 spmv_engine,max_delays_ns,0.943
 spmv_engine,period_ns,0.943
-spmv_engine,power_mw,556.718
-spmv_engine,setup_slack_ns,0.017642
+spmv_engine,power_mw,556.538
+spmv_engine,setup_slack_ns,0.027095
 spmv_engine,synth_cells,30006
-spmv_engine,timed_endpoints,30463
-spmv_engine,wire_length_um,402230
-spmv_slice,bench_cycles,9131
+spmv_engine,timed_endpoints,36812
+spmv_engine,wire_length_um,402745
+spmv_slice,bench_cycles,9339
 spmv_slice,bench_first_product_cycles,5
 spmv_slice,bench_lane_rate,1
 spmv_slice,bench_lane_rate_new_rows,1
-spmv_slice,cell_area_um2,5885.71
+spmv_slice,bench_nf_rate,1
+spmv_slice,cell_area_um2,5873.44
 spmv_slice,core_area_um2,16652.8
 spmv_slice,die_area_um2,16724.3
 spmv_slice,excepted_endpoints,0
 spmv_slice,exceptions,2
-spmv_slice,hold_slack_ns,0.01549
+spmv_slice,hold_slack_ns,0.014919
 spmv_slice,period_ns,0.943
-spmv_slice,power_mw,67.6983
-spmv_slice,setup_slack_ns,0.054163
+spmv_slice,power_mw,67.6887
+spmv_slice,setup_slack_ns,0.053406
 spmv_slice,synth_cells,37549
-spmv_slice,timed_endpoints,25698
-spmv_slice,wire_length_um,272258
+spmv_slice,timed_endpoints,31831
+spmv_slice,wire_length_um,268130
