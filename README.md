@@ -13,33 +13,36 @@ AXI4-Lite on a divided clock.
 
 ## Targets and results
 
-The figures come from the engine's run r13 and the slice's run r10, at commit
-`9e0d3e4`.
+The figures come from r15, one `make signoff` of both levels from a fresh
+clone with `build/` empty, at commit `5700303` (flow inputs as at `2b347c4`),
+unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice, routed and extracted: setup at SS, hold at FF | not negative | +54.2 ps, +15.5 ps | r10 |
-| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +17.6 ps (after a 3-cell ECO), +12.5 ps | r13 |
-| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +17.6 / +129.6 / +169.2 ps | r13, `make signoff-scripts` |
-| Flat timing, hold at SS / TT / FF, both modes | not negative | +27.3 / +22.9 / +12.5 ps | r13 |
-| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 478.2 to 551.6 ps (SRAM clock pins to 548.2 ps) | r13 |
-| lite_clk insertion, flat at SS | at most 714 ps | 506.3 to 513.5 ps | r13 |
-| Skew per domain over every flop of both levels, flat at SS | at most 100 ps | core 73.4 ps, lite 7.2 ps (core 70.8 ps at FF) | r13 |
-| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r10 / r13 |
-| Slice SIGNOFF | PASS | **PASS** (27 checks) | r10 |
-| Engine SIGNOFF | PASS | **PASS** (29 checks) | r13 |
+| Slice, routed and extracted: setup at SS, hold at FF | not negative | +53.4 ps, +14.9 ps | r15 |
+| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +27.1 ps, +4.8 ps | r15 |
+| Shift mode, setup at SS, `scan_en` free: slice / engine | not negative | +2,578.2 / +2,270.3 ps | r15 |
+| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +12.6 / +125.6 / +179.8 ps | r15, `make signoff-scripts` |
+| Flat timing, hold at SS / TT / FF, both modes | not negative | +23.0 / +12.1 / +4.8 ps | r15 |
+| Flat, `scan_en` to all 55,413 SE pins at SS: setup, hold, slew | not negative, at most 320 ps | +2,074.3 ps, +193.4 ps, 61.8 ps | r15 |
+| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 472.7 to 524.0 ps (SRAM clock pins to 524.5 ps) | r15 |
+| lite_clk insertion, flat at SS | at most 714 ps | 472.7 to 477.4 ps | r15 |
+| Skew per domain over every flop of both levels, flat | at most 100 ps | core 51.3 ps at SS, 72.8 ps at FF; lite 4.7 ps | r15 |
+| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r15 |
+| Slice SIGNOFF | PASS | **PASS** (28 checks) | r15 |
+| Engine SIGNOFF | PASS | **PASS** (29 checks) | r15 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
-| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r14 |
-| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 30,006 | r10 / r13 |
-| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r10 / r13 |
-| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r13, `check_engine_floorplan` |
-| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r13, `check-scan-slice`, `check-scan-engine` |
-| SLVT share | at most 35% of cells | 4.4% slice, 6.8% top, 4.6% engine with slices | r13, `check_vt_mix` |
-| 256x64 macro instances | none | none | r13, `check-no-256x64` |
-| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | engine r14 (`--only lock,design,bench,mutants`), slice r10 |
-| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | engine r13, slice r10 whole runs |
-| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.7 mW (estimates) | r10 / r13 |
+| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r15 |
+| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 30,006 | r15 |
+| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r15, `goals` |
+| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r15, `check_engine_floorplan` |
+| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r15, `check-scan-slice`, `check-scan-engine` |
+| SLVT share | at most 35% of cells | 4.4% slice, 7.6% top, 4.7% engine with slices | r15, `check_vt_mix` |
+| 256x64 macro instances | none | none | r15, `check-no-256x64` |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | r15 |
+| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r15 |
+| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r15 |
 
 Figures marked as estimates rest on the kit's fakeram views, which are
 characterized at one typical point. How the flat figures and cell counts are
@@ -48,42 +51,35 @@ every corner, budgets, resets, grid and power) are in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off at this commit**. The last whole runs that
-passed, `SIGNOFF PASS spmv_engine: 29 passed` (r13) and the slice's (r10),
-judged layouts that the current scripts no longer build: r13 was routed at 8
-and 14 threads, and its slice views carried a driving cell that the view
-constraints were meant to leave out. The table above gives their figures.
-The scripts now pin the thread count and carry the fixes of r14, and their
-first clean build (`make signoff` from a fresh clone, r15) has not been
-recorded yet. The RTL is frozen at commit `fd526e0`. An RTL change now needs a
-reason from a report, a review or a failing test (`doc/notes.rst`).
+Both levels are **signed off** by one `make signoff` from a fresh clone with
+`build/` empty, at the pinned 12 threads (r15): `SIGNOFF PASS spmv_slice: 28
+passed` and `SIGNOFF PASS spmv_engine: 29 passed`, the die-area goals
+included, with `signoff/pending` empty. Every own script passed on that build (`signoff-scripts: PASS`, and `make signoff` ended with `every level signed off and every script passed` in 3 hours 33 minutes). `runs/r15_clean_build.rst` gives each stage's
+wall time and peak memory. The RTL is frozen at commit `fd526e0`. An
+RTL change now needs a reason from a report, a review or a failing test
+(`doc/notes.rst`).
 
 ## Open items
 
-- Clean build: no `make signoff` from a fresh clone at the pinned thread count
-  (12) has been recorded, so no figure above comes from the current scripts.
 - Release 1.0 has not been made, and no `signoff run --release` has been run.
-- Scan enable: flat timing of r13 in shift mode read -1,067.9 ps at SS from
-  `scan_en` to the slices' SE pins, through a chain of 51 repeaters. Each
-  level's scan stage now builds a tree instead (r14); the tree has not yet
-  been judged on an extracted layout.
-- `nf_tready` hold: in r13, 23 paths from `nf_tready` kept 20.9 to 24.7 ps at
-  FF at the engine level, under the `hold_fix` stage's 25 ps. The stage now
-  tries a BUFx2 first and falls back to the endpoints (r14); its effect on the
-  clean build is not yet known.
+- Hold-fix routing: the engine's `hold_fix` stage routes its 11 cells in three
+  router iterations and left one M2 spacing marker near the clock root, which
+  the sign-off's routing, DRC and LVS checks pass. Six iterations cleared it in
+  a rerun of that step (r15). The limit was not changed, so that the signed-off
+  build stays the one that `make signoff` makes.
+- Slice hold buffers: the slice's clock stage still repairs scan links to
+  20 ps, 5,562 hold buffers in r15. The engine's split margins (r14) would
+  apply there too.
+- Worst hold: the engine's +4.8 ps at FF is a scan link, repaired to 10 ps on
+  estimated wires (r14, r15).
 - Mutants: mutant 15 (a row-index SRAM enable held on) survives, because the
   `design` check refuses a bench that reaches inside the design (r10).
   Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13 is caught since
   the next-frontier rate is specified and checked (r14).
-- Integration notes: `doc/integration.rst` gives r13's figures, which the clean
-  build will replace.
-
-Closed in r14 at their causes, to be confirmed by the clean build: detailed
-routing's last shorts (clock nets now start on M4; 0 markers in the router's
-fifth iteration on r13's clock database, 11.8 GB peak), the clock stage's
-2,833 hold buffers (scan links repaired to 10 ps, 734 buffers on the same
-database), the untimed scan enable (free in sign-off's shift mode), and the
-thread count.
+- Integration notes: `doc/integration.rst` still gives r13's clock and power
+  figures, not r15's.
+- `make engine-ir` reads a slice power file that only the placed slice views
+  write, so it fails on the routed views. It is not part of `make signoff`.
 
 ## Tools
 
