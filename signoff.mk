@@ -92,6 +92,13 @@ check-flat-timing: $(CHECK_NETLISTS)
 	  --slice-spef $(CHECK_SLICE_SPEF) --engine-spef $(CHECK_ENGINE_SPEF) --kit $(KIT) \
 	  --out $(CHECKS)/flat_timing --jobs $(CHECK_JOBS)
 
+# Clock arrival figures of doc/integration.rst (early and late, every corner, lite_clk_out); judges nothing.
+.PHONY: integration-clocks
+integration-clocks: $(CHECK_NETLISTS)
+	$(PYTHON) scripts/integration_clocks.py --slice-netlist $(CHECK_SLICE_NETLIST) --engine-netlist $(CHECK_ENGINE_NETLIST) \
+	  --slice-spef $(CHECK_SLICE_SPEF) --engine-spef $(CHECK_ENGINE_SPEF) --kit $(KIT) \
+	  --out $(CHECKS)/integration_clocks --jobs $(CHECK_JOBS)
+
 check-clock-slew: $(CHECK_NETLISTS)
 	$(PYTHON) scripts/clock_slew.py --top spmv_slice --netlist $(CHECK_SLICE_NETLIST) --spef $(CHECK_SLICE_SPEF) \
 	  --sdc constraints/spmv_slice.sdc --kit $(KIT) --out $(CHECKS)/clock_slew/spmv_slice --jobs $(CHECK_JOBS)

@@ -7,15 +7,16 @@ partitions of 132.354 x 126.360 um in two rows of four, with the spine logic in
 a 30.24 um band between the rows. One clock enters (``core_clk``, 943 ps) and
 one leaves (``lite_clk_out``, the divided AXI4-Lite clock). Signals are routed
 on M2 to M7, and the supply grid uses M1, M2 and M7 to M9. The figures come from
-the engine's run r13 and the slice's run r10, both at commit ``9e0d3e4``. Ports
-and registers are specified in the Macon-SPMV interface note.
+run r15, the clean build of release 1.0 (commit ``3f0c2d9``, whose flow inputs
+are those of ``2b347c4``, where r15 started), unless a row names another run.
+Ports and registers are specified in the Macon-SPMV interface note.
 
 Outline and pins
 ----------------
 
 The LEF abstract obstructs M1 to M9 over the whole die, so the chip cannot
 route across the macro. Every signal pin sits on the die edge. The slices are
-placed as follows (r13, ``final.def``):
+placed as follows (r15, ``final.def``):
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ placed as follows (r13, ``final.def``):
      - x from 276.966 to 288.900 um
 
 The pins are summarized by interface below. They are read from the LEF
-abstract of r13 (542 signal pins, plus ``VDD`` and ``VSS``).
+abstract of r15 (542 signal pins, plus ``VDD`` and ``VSS``).
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,7 @@ The chip drives ``core_clk`` on the south edge. From that pin the tree reaches
 the top flops, the eight slice clock pins (an H of four levels in the spine)
 and, through a clock gate that passes every second pulse, the AXI4-Lite flops.
 The table gives the least and most clock arrival over every register clock pin
-of both levels, read flat on the extracted layout (r13 netlists and parasitics of both whole
+of both levels, read flat on the extracted layout (r15 netlists and parasitics of both whole
 sign-off runs, propagated clocks, 5% derates). The DMA and router neighbours
 should balance their own trees against these figures.
 
@@ -101,37 +102,45 @@ should balance their own trees against these figures.
      - SRAM clock pins, latest
      - Mean at the engine's own registers
    * - SS
-     - 478.2 to 551.6
-     - 416.2 to 476.1
-     - 548.2
-     - 490.2
+     - 472.7 to 524.0
+     - 410.5 to 455.0
+     - 524.5
+     - 454.4
    * - TT
-     - 383.6 to 446.1
-     - 334.7 to 387.9
-     - 451.6
-     - 379.2
+     - 361.5 to 425.4
+     - 315.3 to 370.1
+     - 431.1
+     - 351.2
    * - FF
-     - 318.6 to 389.4
-     - 279.1 to 339.6
-     - 397.7
-     - 315.9
+     - 297.5 to 370.3
+     - 260.8 to 323.2
+     - 378.7
+     - 292.3
 
-Late arrivals and the SRAM column come from the flat timing sessions of
-``make signoff-scripts CHECK_STAGE=final`` after r13. The early arrivals were
-read with the same libraries, netlists, parasitics and constraints in a
-separate read-only OpenSTA session for each corner. The last column is the mean
-arrival, midway between early and late, that the engine's whole sign-off run
-(r13) measured over the top's own registers, and the port budgets count from
-the register pin nearest it. The flat skew is 73.4 ps at SS, 62.5 ps at TT and
-70.8 ps at FF, against 100 ps. The SRAM clock pin figures depend on the pin
-loads of the kit's typical-only SRAM views, so they are estimates.
+Every figure in the first three columns comes from
+``scripts/integration_clocks.py`` (``make integration-clocks
+CHECK_STAGE=final`` after a whole sign-off run), which runs the flat timing session of
+``scripts/flat_timing.py`` (functional mode, one corner a session) on the r15
+netlists and parasitics and then reads the early and late arrival at every
+register and SRAM clock pin in the same session. Its late arrivals equal those
+of the flat timing check that ``make signoff`` ran on r15. The last column is
+the mean arrival, midway between early and late, that the engine's whole
+sign-off run of r15 measured over the top's own registers, and the port budgets
+count from the register pin nearest it. The flat skew of the late arrivals is
+51.3 ps at SS, 63.9 ps at TT and 72.8 ps at FF, against 100 ps. The SRAM clock
+pin figures depend on the pin loads of the kit's typical-only SRAM views, so
+they are estimates.
 
-Note that the engine's Liberty views carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``core_clk`` that must not be used for
-balancing. Their values match the arrival at a slice clock pin for some
-edges and at a top flop for others, without the slice's internal latency, and
-at TT and FF the minimum lies above the maximum (TT 354.5 ps against 250.0 ps
-on the rising edge). The flat figures above are the ones to use.
+The engine's Liberty views carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``core_clk``. ``flow/spmv_engine/views.tcl``
+sets both to the least and most latency that ``report_clock_latency
+-include_internal_latency`` gives in the view's own one-corner session, which
+counts each slice's tree and leaves out derates, because the model is written
+without them. In r15 they are, rising edge, 404.6 and 469.4 ps at SS, 315.6 and
+392.5 ps at TT, and 263.6 and 348.6 ps at FF. A chip session that times the
+engine by its Liberty view balances against these arcs. The flat figures above
+include the 5% derates and are the ones to use for the margin of a hold check
+across the boundary.
 
 ``lite_clk_out``
 ~~~~~~~~~~~~~~~~
@@ -150,18 +159,19 @@ reset, and one more rising edge can come at the first ``core_clk`` edge after
      - Lite flops, late arrival
      - ``lite_clk_out`` rising edge, early to late
    * - SS
-     - 506.3 to 513.5
-     - 478.3 to 550.1
+     - 472.7 to 477.4
+     - 471.6 to 541.6
    * - TT
-     - 378.0 to 384.5
-     - 362.0 to 414.0
+     - 352.5 to 357.1
+     - 357.3 to 408.1
    * - FF
-     - 305.0 to 312.0
-     - 296.6 to 337.6
+     - 284.3 to 289.2
+     - 294.4 to 334.5
 
-The lite flop figures are from the same flat sessions as above, and the
-``lite_clk_out`` figures from the read-only session, with the 5 fF load that
-the block constraints put on every output.
+Both columns are from the ``scripts/integration_clocks.py`` sessions above
+(r15), the ``lite_clk_out`` edge with the 5 fF load that the block constraints
+put on every output. The falling edge of ``lite_clk_out`` arrives 482.4 ps
+(SS), 484.5 ps (TT) and 484.6 ps (FF) after its rising edge, late arrival.
 
 Port timing
 -----------
@@ -212,7 +222,7 @@ has it resolved to a register clock pin, so a chip session needs no part of
 that installation.
 
 How each port meets its first register is given below, from the RTL and the
-final netlist of r13.
+final netlist of r15.
 
 .. list-table::
    :header-rows: 1
@@ -254,12 +264,14 @@ final netlist of r13.
      - asynchronous assertion into the reset synchronizers and the ready and
        valid gates
 
-The ``hold_fix`` stage of r13 keeps 25 ps of hold at the engine level on the
-input ports' paths, with 24 HB1 delay cells. The 23 paths from ``nf_tready``
-to the ``nf_tdata`` and ``nf_tlast`` registers keep only 20.9 to 24.7 ps at
-FF, because a delay cell there would make setup at SS negative. The router
-block on the east edge must therefore keep the 0 ps minimum of the
-``nf_tready`` budget.
+The ``hold_fix`` stage keeps 25 ps of hold at the engine level on the input
+ports' paths. In r15 it inserted 11 cells (ten ``BUFx2`` and one ``HB1``) on
+the 13 port paths that had less, the shortest of which had 13.3 ps at FF
+(``fr_tvalid``), and its estimate before routing the new cells left none under
+25 ps. The engine's whole sign-off run reads +4.8 ps of hold at FF over
+all its paths (a scan link, not a port). No path from ``nf_tready`` was short of
+25 ps in r15. ``nf_tready`` is not registered, so the router block on the east
+edge must keep the 0 ps minimum of its budget.
 
 Resets
 ------
@@ -301,9 +313,11 @@ Power
 The supply pins are 52 M9 straps for each net, 1.6 um wide and the full height
 of the die, at a 10.8 um pitch (``VDD`` from x = 7.8 um, ``VSS`` from
 x = 4.6 um). The straps overhang the die by 9 nm at the north and south edges.
-The LEF also lists the ends of the M1, M2, M7 and M8 rails and straps at the die
-edge as pin shapes, but sign-off feeds each net over its M9 straps only, and the
-chip grid should land on every M9 strap.
+The LEF also gives each net's M8 straps across the die's width (52 for
+``VDD`` and 53 for ``VSS``, 1.6 um wide at 5.4 um pitch), so that a chip grid on
+M9 sees where the block's M8 lies, and lists the ends of the M1, M2 and M7 rails
+and straps at the die edge as pin shapes. Sign-off feeds each net over its M9
+straps only, and the chip grid should land on every M9 strap.
 
 .. list-table:: Supply grid
    :header-rows: 1
@@ -339,7 +353,8 @@ The static IR limit of 3% a rail is shared as 1.0% inside a slice and 2.0% in
 the top grid, because the drops of the two levels add. Each level was analysed
 by its whole sign-off run at TT (0.7 V) with the workload's power and ideal
 supplies at its own pins. The top's analysis takes each slice at the power of
-its own run (67.7 mW).
+its own run (67.7 mW). The figures below are those of r15 and of the release
+runs on the same build, which read the same.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -355,13 +370,13 @@ its own run (67.7 mW).
      - 1.0%
      - 0.379% (2.65 mV)
      - 0.309% (2.16 mV)
-     - r10
+     - r15
    * - ``spmv_engine`` top grid
      - its 52 M9 straps per net
      - 2.0%
      - 0.872% (6.10 mV, at slice 6)
      - 0.714% (4.99 mV, at slice 5)
-     - r13
+     - r15
    * - both levels
      -
      - 3.0%
@@ -377,36 +392,37 @@ Power at TT on the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power is read on the final netlist with extracted parasitics and the activity of
-the bench's ``test=workload`` run (8,610 ns at 943 ps). The activity comes from
+the bench's ``test=workload`` run (8,806 ns at 943 ps). The figures are from r15's
+whole sign-off runs; the release runs on the same build read the same. The activity comes from
 a simulation without cell delays, so glitch power is not counted.
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - ``spmv_slice`` (r10)
-     - ``spmv_engine`` (r13)
+     - ``spmv_slice`` (r15)
+     - ``spmv_engine`` (r15)
    * - clock
      - 4.44
-     - 5.25
+     - 5.22
    * - sequential
      - 8.00
-     - 8.41
+     - 8.40
    * - combinational
      - 0.43
-     - 1.47
+     - 1.41
    * - macros
      - 54.82 (ten SRAMs)
-     - 541.59 (eight slices at 67.7)
+     - 541.51 (eight slices at 67.7)
    * - total
      - 67.7
-     - 556.7
+     - 556.5
    * - of which leakage
      - 1.36
-     - 0.07 (top cells)
+     - 0.08 (top cells)
    * - energy of the workload
-     - 583 nJ
-     - 4,793 nJ
+     - 596 nJ
+     - 4,901 nJ
 
 At 0.7 V the engine draws about 795 mA. The SRAM power is the kit's Liberty
 figure plus the assumed 2.5 mW a macro, so the slice and engine totals are

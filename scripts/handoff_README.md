@@ -16,7 +16,7 @@ clean. SHA256SUMS can be checked with `sha256sum -c SHA256SUMS`.
 |---|---|---|
 | LEVEL.gds | Routed layout, standard cells as instances of the kit's layouts | KLayout def2stream, from final.def |
 | LEVEL.lef | Abstract with pins, VDD and VSS, and obstructions over the whole block on every layer in use | write_abstract_lef -bloat_occupied_layers |
-| LEVEL_CORNER.lib | Timing abstract at SS, TT and FF | write_timing_model, scripts/handoff_views.tcl |
+| LEVEL_CORNER.lib | Timing abstract at SS, TT and FF | write_timing_model, flow/LEVEL/views.tcl |
 | LEVEL_CORNER.spef | Parasitics of the routed layout | extract_parasitics with the kit's rcx_patterns.rules |
 | LEVEL.v | Final netlist, without supply pins | write_verilog after the ECO stage |
 | LEVEL_MODE.sdc | Constraints of the func and shift modes, resolved | write_sdc, scripts/handoff_sdc.tcl |
