@@ -168,9 +168,18 @@ Runs
      - 0
      - 0 router markers at both levels' route stage, 1 after the engine's hold fix; DRC clean
      - slice 5,873.4, engine top 5,109.4
+   * - r16
+     - both levels, release 1.0 at ``3f0c2d9`` on r15's build
+     - ``signoff run --release`` at both levels, ``make handoff``
+     - slice +53.4, engine +27.1
+     - 0
+     - slice +14.9, engine +4.8 (FF, extracted)
+     - 0
+     - DRC clean (sampled windows)
+     - slice 5,873.4, engine top 5,109.4
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r15``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r16``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.

@@ -15,7 +15,8 @@ AXI4-Lite on a divided clock.
 
 The figures come from r15, one `make signoff` of both levels from a fresh
 clone with `build/` empty, at commit `5700303` (flow inputs as at `2b347c4`),
-unless a row names another run.
+unless a row names another run. r16 is release 1.0, `signoff run --release` at
+both levels on that build at commit `3f0c2d9`, which read the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,6 +32,7 @@ unless a row names another run.
 | Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r15 |
 | Slice SIGNOFF | PASS | **PASS** (28 checks) | r15 |
 | Engine SIGNOFF | PASS | **PASS** (29 checks) | r15 |
+| Release bars, `signoff run --release`: slice / engine | PASS, nothing open | **PASS** (29 checks) / **PASS** (30 checks) | r16, release 1.0 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
 | Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r15 |
@@ -51,6 +53,12 @@ every corner, budgets, resets, grid and power) are in `doc/integration.rst`.
 
 ## Status
 
+**Release 1.0 is commit `3f0c2d9`.** On it, `signoff run --release` ended
+`SIGNOFF PASS spmv_slice: 29 passed` and `SIGNOFF PASS spmv_engine: 30
+passed`, with nothing pending, on the build of r15, and `make handoff`
+collected the hand-off views from that build (`runs/r16_release.rst`). Later
+commits change documents, records and scripts that build no result.
+
 Both levels are **signed off** by one `make signoff` from a fresh clone with
 `build/` empty, at the pinned 12 threads (r15): `SIGNOFF PASS spmv_slice: 28
 passed` and `SIGNOFF PASS spmv_engine: 29 passed`, the die-area goals
@@ -61,7 +69,6 @@ RTL change now needs a reason from a report, a review or a failing test
 
 ## Open items
 
-- Release 1.0 has not been made, and no `signoff run --release` has been run.
 - Hold-fix routing: the engine's `hold_fix` stage routes its 11 cells in three
   router iterations and left one M2 spacing marker near the clock root, which
   the sign-off's routing, DRC and LVS checks pass. Six iterations cleared it in
@@ -76,8 +83,6 @@ RTL change now needs a reason from a report, a review or a failing test
   `design` check refuses a bench that reaches inside the design (r10).
   Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13 is caught since
   the next-frontier rate is specified and checked (r14).
-- Integration notes: `doc/integration.rst` still gives r13's clock and power
-  figures, not r15's.
 - `make engine-ir` reads a slice power file that only the placed slice views
   write, so it fails on the routed views. It is not part of `make signoff`.
 
@@ -97,6 +102,7 @@ ImageMagick's `convert` for `make pictures`. Nothing else is fetched.
 | `make slice-place`, `make engine-place` | synthesis, floorplan, power grid and placement of each level |
 | `make slice-final`, `make engine-final` | scan chains, clock tree, routing, fill, GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) of each level. The engine is built on the routed slice's views, and its route-fix and hold-fix stages run before the ECO (r12, r13) |
 | `make handoff` | builds both levels and collects GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of each mode into `build/handoff`, with a manifest of size, checksum and commit |
+| `make integration-clocks CHECK_STAGE=final` | the early and late `core_clk` and `lite_clk` arrival at every register and SRAM clock pin of both levels and the `lite_clk_out` edges, flat at SS, TT and FF, for `doc/integration.rst` (`scripts/integration_clocks.py`; it judges nothing) |
 | `make unit-cells` | cells by unit from a hierarchical synthesis (`scripts/unit_cells.sh`) |
 | `make signoff` | both levels to GDS at the pinned 12 threads, the `signoff` command on each (the slice's beside the engine's flow), then `make signoff-scripts CHECK_STAGE=final`; each stage's wall time and peak memory go to `build/stage_times.txt` |
 | `make signoff-scripts` | the project's own checks of what `signoff` does not measure (flat timing, insertion and skew, outline and pin edges, Vt mix, scan shift, clock-path slew, no 256x64 instance, four-state reset) |
