@@ -536,6 +536,26 @@ def review_levels_case():
         case.clear()
         case.level([5000 + number for number in range(24)])
         case.wait()
+
+    # IDs with bits 30 and 31 set
+    # Each ID with bit 30 set has a twin without it in the table, so a slice that lost frontier bit 30
+    # would match the twin instead. The rows come from a small pool to give shared rows and parents.
+    case.clear()
+    high_ids = [0x4000_0000, 0x4000_2000, 0x4ABC_0001, 0x7FFF_FFFF, 0xC000_2000, 0xE5A5_5A5A, 0xFFFF_FFFE]
+    twin_ids = [column_id & ~(1 << 30) for column_id in high_ids]
+    tiles = []
+    for s in range(SLICES):
+        tile = SliceTile(s)
+        pool = rng.sample(range(model.ROWS), 24)
+        for column_id in sorted(high_ids + twin_ids):
+            tile.column(column_id, rng.sample(pool, rng.between(2, 6)))
+        tiles.append(tile)
+    load_tiles(case, tiles)
+    case.level(high_ids)
+    case.wait()
+    case.clear()
+    case.level(twin_ids)
+    case.wait()
     return case
 
 

@@ -177,9 +177,18 @@ Runs
      - 0
      - DRC clean (sampled windows)
      - slice 5,873.4, engine top 5,109.4
+   * - r17
+     - bench: frontier and column IDs with bit 30 set in ``review_levels``
+     - slice configuration's bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r16``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r17``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.

@@ -42,7 +42,7 @@ both levels on that build at commit `3f0c2d9`, which read the same figures.
 | Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r15, `check-scan-slice`, `check-scan-engine` |
 | SLVT share | at most 35% of cells | 4.4% slice, 7.6% top, 4.7% engine with slices | r15, `check_vt_mix` |
 | 256x64 macro instances | none | none | r15, `check-no-256x64` |
-| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 93.3% / 95% | r15 |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 96.7% (29 of 30) / 95% (19 of 20) | r15; slice r17 |
 | Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r15 |
 | Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r15 |
 
@@ -79,10 +79,15 @@ RTL change now needs a reason from a report, a review or a failing test
   apply there too.
 - Worst hold: the engine's +4.8 ps at FF is a scan link, repaired to 10 ps on
   estimated wires (r14, r15).
-- Mutants: mutant 15 (a row-index SRAM enable held on) survives, because the
-  `design` check refuses a bench that reaches inside the design (r10).
-  Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13 is caught since
-  the next-frontier rate is specified and checked (r14).
+- Mutants: in the engine's draw, mutant 15 (a row-index SRAM enable held on)
+  survives, because the `design` check refuses a bench that reaches inside the
+  design (r10). Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13
+  is caught since the next-frontier rate is specified and checked (r14). In
+  the slice configuration's draw, mutant 4 (frontier ID bit 30 lost) is caught
+  since r17, and mutants 10 (a row-index bit that the fetch never reads) and
+  107 (the `test_mode` gate of an accumulator SRAM enable) survive, because no
+  port shows them under the interface note (r17). Release 1.0 predates r17's
+  test.
 - `make engine-ir` reads a slice power file that only the placed slice views
   write, so it fails on the routed views. It is not part of `make signoff`.
 
