@@ -474,22 +474,25 @@ derate (10%) for that reason.
 What was not run
 ----------------
 
-* The DRC deck ran on 331 of the engine's 1,653 windows (r13) and on 37 of the
-  slice's 182 (r10), about a fifth of each die. Markers in the rules that
-  stock blocks break too (558,702 at the engine, 12,012 at the slice) are not
+* DRC: each whole sign-off run checks a fifth of the die's windows, 331 of
+  the engine's 1,653 and 37 of the slice's 182 (r15 and r16). Further draws on
+  the same layout (r16) found no marker in a judged rule either. With eight
+  more draws the slice's checked windows reach 128 of 182, and with two more
+  the engine's reach 623 of 1,653 (``scripts/drc_window_union.py``). The other
+  windows were not checked. Markers in the rules that stock blocks break too
+  (556,838 at the engine and 11,988 at the slice in the release runs) are not
   judged.
-* The SRAM macros are typical-only abstracts. Timing through them, both levels'
-  Liberty views there, SRAM power and the IR drop are estimates.
-* The kit has no antenna rules, so no antenna check was made.
+* The SRAM macros are typical-only abstracts with no layout. Timing through
+  them, both levels' Liberty views there, SRAM power and the IR drop are
+  estimates.
+* The kit has no antenna rules and no LVS deck. No antenna check was made, and
+  LVS traced the GDS's metal and vias to every cell pin without extracting
+  devices.
 * The IR analysis is static. Dynamic drop and current density were not
   analysed.
 * No check compares either level's Liberty view with its layout. Flat timing
   over both levels, the project's own script, stands in for the slice views
   at the engine level, and no check reads the engine's views.
-* In r13 sign-off held ``scan_en`` at 1 in shift, so its tree to the scan
-  enable pins was not timed at the shift clock.
-* The die-area goals (16,750 um2 for the slice, 160,200 um2 for the engine)
-  were added to the limits after r13 and have not yet been judged by a whole
-  run. The current dies are 16,724.3 um2 and 160,117.4 um2.
-* No release run (``signoff run --release``) has been made, and ``make
-  signoff`` has not been run from a clean checkout at one thread count.
+* Release 1.0 (r16) judged the build of r15 at commit ``3f0c2d9``. The release
+  runs did not rebuild the layout; ``runs/r16_release.rst`` shows that no flow
+  input changed between the build and that commit.

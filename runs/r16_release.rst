@@ -97,7 +97,7 @@ What was not run
 ----------------
 
 * The DRC deck ran on a fifth of each die's windows, as the sign-off draws
-  them. Other draws are in the review section below.
+  them. The further draws below reach 70% of the slice and 38% of the engine.
 * The kit has no antenna rules and no LVS deck: LVS traced the GDS's metal and
   vias to every cell pin, and no device was extracted. The SRAM macros are
   black boxes with no layout.
@@ -109,3 +109,40 @@ What was not run
   over both levels is the project's own script (r15).
 * No project fault (``[[fault]]``) is listed, so the ``faults`` check planted
   nothing.
+
+Further DRC draws
+-----------------
+
+After the release runs, the DRC check was run again on the same layout with
+other draws of windows, each with its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/spmv_slice.toml --only drc --seed N -j 6 --out build/review/slice_drc_seedN    (seeds 1 to 4, one at a time)
+   signoff run signoff/spmv_slice.toml --only drc --seed N -j 7 --out build/review/slice_drc_seedN    (seeds 5 to 8, two at a time)
+   signoff run signoff/spmv_engine.toml --only drc --seed N -j 9 --out build/review/engine_drc_seedN  (seed 1; seed 2 at -j 8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Markers in judged rules
+     - Markers in stock rules, each draw
+     - Windows checked, all draws with the release run's
+   * - ``spmv_slice``
+     - seeds 1 to 8, 316 to 446 s each
+     - 0 in every draw
+     - 11,851 to 12,824
+     - 128 of 182
+   * - ``spmv_engine``
+     - seeds 1 and 2, 2,785 and 2,823 s
+     - 0 in every draw
+     - 544,148 and 534,237
+     - 623 of 1,653
+
+``scripts/drc_window_union.py`` places each window GDS of a draw on the die's
+grid of 10 um windows and counts the union. Each draw checked 37 slice or 331
+engine windows, all distinct within the draw. Draws overlap, so the union is
+less than their sum. Every verdict was SIGNOFF PARTIAL, as ``--only`` gives,
+with ``drc`` passed.
