@@ -57,7 +57,9 @@ every corner, budgets, resets, grid and power) are in `doc/integration.rst`.
 `SIGNOFF PASS spmv_slice: 29 passed` and `SIGNOFF PASS spmv_engine: 30
 passed`, with nothing pending, on the build of r15, and `make handoff`
 collected the hand-off views from that build (`runs/r16_release.rst`). Later
-commits change documents, records and scripts that build no result.
+commits change documents, records, scripts that build no result, and one bench
+case that catches a surviving mutant (r17). The design, its constraints and
+its flow are unchanged since then.
 
 Both levels are **signed off** by one `make signoff` from a fresh clone with
 `build/` empty, at the pinned 12 threads (r15): `SIGNOFF PASS spmv_slice: 28
