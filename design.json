@@ -64,6 +64,7 @@
       "+test=review_control",
       "+test=review_resets",
       "+test=resets",
+      "+test=lite_reset_race",
       "+test=errors",
       "+test=stalls",
       "+test=overlap",

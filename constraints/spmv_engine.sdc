@@ -113,9 +113,19 @@ if {$mode eq "shift"} {
 
 # RESETS
 # core_rst_n and lite_rst_n are asserted asynchronously and released through two-stage synchronizers,
-# so they carry no clocked budget. The assertion path to the synchronizers and to the ready and valid
-# outputs that they gate is bounded to one core_clk period instead.
+# so they carry no clocked budget. Their assertion is bounded to one core_clk period instead, into the
+# synchronizers and through their clear arcs to every register and ready or valid output that the
+# synchronizer outputs reach. The timer follows a clear arc only with these arcs on.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
+
+# The stream outputs count their port budget into the period, so the partner's registers see them
+# low within it. The AXI4-Lite master is held in the same lite reset, so those outputs are bounded at
+# their drivers without the budget. The timer warns that a driver pin is not a valid endpoint, and
+# then times it as an internal one, which ends these paths before the ports.
+set lite_closed {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
+set_max_delay 943 -ignore_clock_latency -from [get_ports lite_rst_n] \
+  -to [get_pins -of_objects [get_nets $lite_closed] -filter "direction == output"]
 
 # Release is retimed by the synchronizers, so no hold relation exists at the reset ports.
 set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]

@@ -149,8 +149,8 @@ across the boundary.
 471.5 ps of every 1,886 ps. Its rising edges coincide with alternate rising
 edges of ``core_clk``. The AXI4-Lite master must run on this clock, because the
 ``axil_`` budgets count from it at its pin. It stops while the core is in
-reset, and one more rising edge can come at the first ``core_clk`` edge after
-``core_rst_n`` is asserted.
+reset, and one more rising edge can come at one of the first two ``core_clk``
+edges after ``core_rst_n`` is asserted.
 
 .. list-table:: ``lite_clk`` at the AXI4-Lite flops and at the ``lite_clk_out`` pin (ps, from the ``core_clk`` pin)
    :header-rows: 1
@@ -215,6 +215,15 @@ constraints. Setup uncertainty is 28 ps and hold uncertainty 10 ps.
      -
      - asynchronous assertion
 
+The 943 ps on the reset ports bounds their assertion, through the
+synchronizers' clear arcs, to every register that a synchronizer's output
+reaches, to ``fr_tready``, ``tl_tready`` and ``nf_tvalid`` with their output
+budgets counted in, and to the drivers of the AXI4-Lite ready and valid
+outputs. The AXI4-Lite master is held in the same lite reset, so those outputs
+are bounded without their budget. OpenSTA follows a clear arc only with
+``sta_preset_clear_arcs_enabled`` set, which the block constraints and the
+hand-off SDC do.
+
 In shift mode ``core_clk`` runs at 5,000 ps and every port has 2,000 ps in
 and out. The block constraints take the reference edge from the
 ``at_mean_arrival`` procedure of the sign-off installation. The hand-off SDC
@@ -250,7 +259,7 @@ final netlist of r15.
    * - ``axil_`` inputs
      - handshake logic and capture registers on ``lite_clk``
    * - ``axil_`` ready and valid outputs
-     - registers, gated with the lite port synchronizer's output
+     - registers, gated with the lite reset synchronizer's output
    * - ``axil_rdata``, ``axil_bresp``, ``axil_rresp``
      - registers (bit 0 of each response is tied low)
    * - ``scan_in[k]``
@@ -292,12 +301,13 @@ reset, because every flop behind the synchronizers is reset synchronously.
      - synchronizer, one register per slice column, the slice boundary
        register
      - ``fr_tready``, ``tl_tready`` and ``nf_tvalid`` fall at once and stay
-       low until 8 ``core_clk`` edges after release. ``lite_clk_out`` stops.
+       low until 8 ``core_clk`` edges after release. ``lite_clk_out`` stops,
+       and the AXI4-Lite outputs keep their values.
    * - ``lite_rst_n``
      - 4 ``core_clk`` cycles (2 of ``lite_clk_out``)
      - synchronizer on ``lite_clk``
      - AXI4-Lite ready and valid outputs fall at once and stay low until the
-       second ``lite_clk_out`` edge after both resets are released
+       second ``lite_clk_out`` edge after release
    * - both
      - 8 ``core_clk`` cycles, released in any order
      -

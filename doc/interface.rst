@@ -25,7 +25,8 @@ Clocks and resets
      - ``core_clk`` divided by two inside the block (high for 471.5 ps of every
        1,886 ps). The AXI4-Lite master runs on it. It stops while the core is in
        reset. Because the divider has a synchronous reset, one more rising edge
-       can come at the first ``core_clk`` edge after ``core_rst_n`` is asserted.
+       can come at one of the first two ``core_clk`` edges after ``core_rst_n``
+       is asserted (the second only when the first has none).
    * - ``core_rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
@@ -33,7 +34,8 @@ Clocks and resets
    * - ``lite_rst_n``
      - in
      - Register-file reset, active low, asserted asynchronously, released
-       through a two-stage synchronizer on ``lite_clk``.
+       through a two-stage synchronizer on ``lite_clk``. It is the reset of the
+       AXI4-Lite interface, so the master is held in it too.
    * - ``test_mode``, ``scan_en``
      - in
      - Both 0 in functional mode. Both 1 in scan shift.
@@ -68,15 +70,20 @@ one END beat (ID ``0xFFFF_FFFF``) with ``fr_tlast`` high. An empty frontier is
 the END beat alone. The ID decides where a level ends: a beat with ``fr_tlast``
 high and an ID below END, or an END beat with ``fr_tlast`` low, is processed by
 its ID and sets ``ERROR.FR_LAST``. An ID that is not above the previous ID of the
-same level sets ``ERROR.FR_ORDER``, and the parents of that level are then
-undefined, but the level still ends and the engine does not hang.
+same level sets ``ERROR.FR_ORDER``. That level then sends an ascending subset
+of its next frontier with undefined parents and marks what it sends as visited,
+and it still ends without a hang.
 
 Each slice holds a 16-entry frontier FIFO. The top keeps one credit counter per
 slice and forwards a beat only while all eight counters are nonzero, so
 ``fr_tready`` can fall when any slice is behind. At one beat a cycle, the credit
 loop of the farthest slice is 12 cycles, so 16 credits keep the port at full
 rate. Several levels may be in flight: beats of the next level are accepted
-while the previous level drains, and wait in the slice FIFOs.
+while the previous level drains, and wait in the slice FIFOs. A slice takes no
+entry of a level until it has sent the level before, so ``fr_tready`` can stay
+low until the previous level's END beat has been taken on ``nf_``. A sink must
+never hold ``nf_tready`` low to wait for ``fr_tready``, and a host that feeds
+the next frontier back buffers it whole.
 
 Tile load input (``tl_``, AXI4-Stream, west edge)
 -------------------------------------------------
@@ -139,8 +146,8 @@ The column table and row-index store are loaded whole, or padded by the host. A
 shorter packet writes only the beats that it carries and leaves the rest of the
 memory as it was. Beats past the size of the memory are dropped and set
 ``ERROR.TL_LENGTH``. A packet with ``tl_tuser`` 3 is accepted and dropped whole,
-and sets ``ERROR.TL_TARGET``. A visited-bitmap packet replaces the visited
-bitmap of the slice and leaves its next bitmap as it was.
+and sets ``ERROR.TL_TARGET``. A visited-bitmap packet replaces the halves of
+the visited bitmap that it carries and leaves its next bitmap as it was.
 
 A matched column whose count is 0, or whose pointer plus count exceeds 2,048,
 produces no product and sets ``ERROR.SLICE``.
@@ -206,13 +213,16 @@ Port rules across interfaces
   port has a beat, so a frontier beat and the first beat of a tile packet never
   transfer together. The port that transfers first wins and holds the other off
   as stated above. A packet with ``tl_tuser`` 3 counts as a packet in progress.
+  The turns start within three cycles after a level or packet ends.
 * No port accepts a transfer while the logic behind it is in reset. ``fr_tready``,
   ``tl_tready`` and ``nf_tvalid`` fall as soon as ``core_rst_n`` is asserted,
   without waiting for a clock edge, and stay low after its release until every
   slice has left reset, which is 8 ``core_clk`` edges after the release. The
-  AXI4-Lite ready and valid outputs fall as soon as either reset is asserted,
-  and stay low until the second ``lite_clk_out`` edge after both resets are
-  released.
+  AXI4-Lite ready and valid outputs fall as soon as ``lite_rst_n`` is asserted,
+  and stay low until the second ``lite_clk_out`` edge after its release. A core
+  reset alone leaves them as they are. Both sides then see the same outputs at
+  the extra ``lite_clk_out`` edge, and no other edge comes until the core
+  restarts.
 
 AXI4-Lite slave (``axil_``, south edge, on ``lite_clk_out``)
 ------------------------------------------------------------
@@ -235,8 +245,9 @@ AXI4-Lite slave (``axil_``, south edge, on ``lite_clk_out``)
 
 The slave takes one write and one read at a time. AW and W may arrive in either
 order or together, and the response follows once both have arrived. A read and a
-write may be in progress together. A read that meets a write to the same register
-in one cycle returns the value from before the write. Address bits 1:0 are
+write may be in progress together. A read whose AR is taken at or before the
+edge at which the later of a write's AW and W is taken returns the value from
+before that write, and a later read the value after it. Address bits 1:0 are
 ignored. A write with any ``axil_wstrb`` bit low is refused with SLVERR and
 changes nothing. Reads of unmapped addresses return 0 with SLVERR, and writes to
 unmapped or read-only addresses are refused with SLVERR.
@@ -264,7 +275,7 @@ Register map
      - ``CONTROL``
      - WO
      - Bit 0 ``CLEAR``: writing 1 clears the visited and next bitmaps of every
-       slice. Reads return 0.
+       slice. Bits 31:1 are ignored. Reads return 0.
    * - 0x00C
      - ``ROW_BASE``
      - RW
@@ -274,7 +285,9 @@ Register map
      - ``STATUS``
      - RO
      - Bit 0 ``BUSY`` (a level in progress), bit 1 ``LOADING`` (a tile packet in
-       progress), bits 15:8 the busy flag of each slice.
+       progress), bits 15:8 the busy flag of each slice. Bit ``8 + s`` is set
+       while slice ``s`` holds a frontier entry, a level whose END beat it has
+       not yet sent to the merge tree, or a tile beat not yet written.
    * - 0x014
      - ``ERROR``
      - RW1C
@@ -308,26 +321,41 @@ Register map
      - Sum over levels of the cycles from the first to the last cycle in which
        a group entered the sort network of slice ``s``, both included. Wraps.
 
+A read returns the registers at the ``lite_clk_out`` edge after its AR
+handshake. Counters and flags follow their events within 8 ``core_clk`` cycles:
+``LEVELS`` and ``VERTICES`` the handshake on ``fr_`` or ``nf_``, ``TL_TARGET``
+and ``TL_LENGTH`` the tile beat, ``FR_ORDER`` and ``FR_LAST`` the beat's passing
+from the ingress register to the slices, which can wait for frontier credits,
+and ``SLICE`` the slice's match. ``FR_ORDER``, ``FR_LAST`` and ``SLICE`` are set
+before the level's END beat has left ``nf_``.
+
 The lane rate of slice ``s`` over a level is the change in ``PRODUCTS[s]``
 divided by ``LANES`` times the change in ``SPAN[s]``.
 
 Writes while busy
 ~~~~~~~~~~~~~~~~~
 
-``CONTROL`` and ``ROW_BASE`` writes are refused with SLVERR and change nothing
-while ``STATUS.BUSY`` or ``STATUS.LOADING`` is set. A ``ROW_BASE`` write of a value
+A ``CONTROL`` or ``ROW_BASE`` write is decided at the ``lite_clk_out`` edge
+after both its AW and W have been taken, the edge at which ``axil_bvalid``
+rises. It is refused with SLVERR and changes nothing if a level or packet is in
+progress at that edge (a level whose END beat leaves ``nf_`` at that edge still
+counts), and takes effect before every beat accepted at a later ``core_clk``
+edge. A ``ROW_BASE`` write of a value
 above ``0xFFFF_E000``, or with any of bits 11:0 set, is refused with SLVERR,
 because a row ID could otherwise equal END.
 
 The engine takes its own copy of ``ROW_BASE`` when it goes from idle to busy,
 that is, when the first frontier beat is accepted while no level is in
 progress. It uses that copy for every level accepted before it is idle again,
-so levels that overlap share one base. A ``ROW_BASE`` write that completes in
-the same cycle as that first beat is accepted with OKAY, and the level uses the
-value from before the write. A ``CLEAR`` that completes in the same cycle as a
-level's first beat takes effect before that level. A ``CLEAR`` that completes in
-the same cycle as the first beat of a tile packet takes effect before the
-packet, so a visited bitmap loaded by that packet is kept.
+so levels that overlap share one base. A first beat accepted at the edge at
+which the last END beat of a busy period leaves ``nf_`` joins that period and
+its copy. A ``ROW_BASE`` write that is decided at the ``core_clk`` edge at which
+that first beat is accepted is accepted with OKAY, and the level uses the value
+from before the write. A ``CLEAR`` that is decided at the ``core_clk`` edge at
+which a level's first beat is accepted takes effect before that level. A
+``CLEAR`` that is decided at the ``core_clk`` edge at which the first beat of a
+tile packet is accepted takes effect before the packet, so a visited bitmap
+loaded by that packet is kept.
 
 Resets
 ------

@@ -5,11 +5,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``fd526e0``, the ``FIRST_CYCLES`` fix for
-overlapping levels (2026-12-24). Both levels of r10 to r13 were built from it.
-No report, review finding or failing test calls for an RTL change. The
-engine's whole run (r13) passes the bench, gate simulation, ``equiv``,
-``rtl``, coverage and mutants, and the slice's whole run (r10) passes its own.
-From here an RTL change needs a reason from a report, a review or a failing
+overlapping levels (2026-12-24), with one later change that a failing test
+called for. The AXI4-Lite port closes on the lite reset alone, because a core
+reset asserted just before the extra ``lite_clk`` edge could end a handshake on
+one side only (``test=lite_reset_race``, r18). The slice RTL is unchanged since
+the freeze. An RTL change needs a reason from a report, a review or a failing
 test, and ``make ci`` measures coverage at both levels (``signoff run --only
 ...,coverage``) on every run.
 

@@ -37,6 +37,90 @@ The slice runs on ``core_clk`` alone. Its sizing parameter is ``LANES``, the
 number of sort-merge lanes, 3 to 6. The slice takes ``LANES`` partial products a
 cycle, so the engine takes ``8 x LANES``.
 
+Every input of the slice is registered at its boundary, ``rst_n`` included.
+
+.. list-table:: Slice ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - The only clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low.
+   * - ``fr_valid``, ``fr_id``
+     - in
+     - 1, 32
+     - One frontier entry a cycle. END is ``0xFFFF_FFFF``.
+   * - ``fr_credit``
+     - out
+     - 1
+     - A one-cycle pulse for each entry popped from the 16-entry frontier FIFO,
+       so the sender starts with 16 credits.
+   * - ``tl_valid``, ``tl_data``
+     - in
+     - 1, 256
+     - One tile beat a cycle.
+   * - ``tl_target``
+     - in
+     - 2
+     - 0 column table, 1 row-index store, 2 visited bitmap.
+   * - ``tl_last``
+     - in
+     - 1
+     - Last beat of a packet.
+   * - ``tl_credit``
+     - out
+     - 1
+     - A one-cycle pulse for each tile FIFO entry popped. The sender starts
+       with 4 credits.
+   * - ``nf_valid``, ``nf_row``, ``nf_parent``, ``nf_end``
+     - out
+     - 1, 9, 32, 1
+     - A next-frontier beat (local row and parent) or an END beat, sent only
+       with a credit. The slice holds 8 credits after reset.
+   * - ``nf_credit``
+     - in
+     - 1
+     - A one-cycle pulse returns one credit.
+   * - ``cfg_clear``
+     - in
+     - 1
+     - A one-cycle pulse that clears both bitmaps. It acts before a frontier
+       entry or tile beat that arrives in the same cycle.
+   * - ``st_busy``
+     - out
+     - 1
+     - High from within two cycles of an entry or tile beat at the inputs until
+       the slice has sent the END beat of every level that it holds, written
+       every tile beat and refilled its column prefetch.
+   * - ``st_error``
+     - out
+     - 1
+     - A one-cycle pulse for each matched column with a bad count.
+   * - ``pm_products``
+     - out
+     - 3
+     - The products that entered the sort network in the cycle before.
+   * - ``pm_first_cycles``
+     - out
+     - 4
+     - ``FIRST_CYCLES`` of this slice.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - As at the engine's ports.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - Four scan chains, connected by the scan stage.
+
 .. list-table:: Slice pipeline
    :header-rows: 1
 
@@ -87,8 +171,9 @@ Consecutive words lie in different macros, because word ``w`` is in macro
 selects are the macro-to-slot select and the rotate, which sit in the SRAM read
 cycle, so the rebanking adds no cycle. A second match is packed into the same
 group when its pointer follows on from the first one's last row. The intersect
-gives at most one match a cycle, so every lane is filled while the matched
-columns hold at least ``LANES`` rows each.
+gives at most one match a cycle, so every lane is filled while each matched
+column holds at least ``LANES`` rows, its row list follows on from the previous
+match's, and the frontier FIFO holds the next entry.
 
 Sort-merge and masked accumulate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +340,10 @@ and each slice registers it again at its boundary.
 Every port's ready and valid outputs are gated with the reset synchronizer
 output of their domain, which is asserted asynchronously. A registered ready
 would otherwise stay high until the first clock edge of the reset and accept a
-beat that the reset then loses. After release, ``fr_tready`` and ``tl_tready``
+beat that the reset then loses. The AXI4-Lite port closes on the lite reset
+alone, because the lite state behind it is kept through a core reset. A gate
+that the core reset cleared asynchronously could end a handshake on one side
+only at the extra ``lite_clk`` edge. After release, ``fr_tready`` and ``tl_tready``
 stay low until the last slice has left reset, and the credit counters hold
 their reset values until every credit pulse sent before the reset has arrived.
 
@@ -273,12 +361,12 @@ Modes and test
 The modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
 are 1, ``core_clk`` runs at 200 MHz, the lite clock gate passes every edge, the
 reset synchronizers are bypassed to inactive and the SRAM enables are held off.
-Each slice has four scan chains. The engine has sixteen, each a segment of top
-flops followed by two chains of one slice. The top flops are cut into sixteen
-strips of equal count from west to east, so that chain ``k`` runs near the
-column of slice ``k/2``. The lite flops lead one chain, and a lockup latch on
-``lite_clk`` follows them. Clock gates, synchronizers and SRAMs
-are instantiated only through wrappers.
+Each slice has four scan chains. The engine has sixteen. Chain ``k`` runs from
+a head flop near its ``scan_in`` pin through two chains of slice ``k/2`` and
+then a segment of top flops. The top flops are cut into sixteen strips of equal
+count from west to east, so that each segment lies near the column of its
+slice. The lite flops end one chain, behind a lockup latch on ``core_clk``.
+Clock gates, synchronizers and SRAMs are instantiated only through wrappers.
 
 Floorplan
 ---------

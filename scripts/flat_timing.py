@@ -17,6 +17,10 @@ SKEW_LIMIT = 100.0
 SLEW_LIMIT = 320.0
 SCAN_ENABLE = ("scan_enable_pins", "scan_enable_slew_ps", "scan_enable_setup_ps", "scan_enable_hold_ps")
 
+# Outputs that each reset closes without a clock edge, timed in func mode from the reset port
+RESET_GATED = {"core_rst_n": ("fr_tready", "tl_tready", "nf_tvalid"),
+               "lite_rst_n": ("axil_awready", "axil_wready", "axil_bvalid", "axil_arready", "axil_rvalid")}
+
 # ASAP7's clock gate gives its falling arc a condition on ENA and SE. With either held at 1 by case
 # analysis, OpenSTA then passes no rising edge and the gated flops lose their clock, so the session
 # reads a copy of the sequential Liberty without that condition.
@@ -82,12 +86,14 @@ def run_session(args, mode, corner, libs):
     with open(log, "w") as stream:
         code = subprocess.run(["sta", "-no_init", "-exit", script],
                               env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
-    figures = {"clocks": {}, "macros": {}}
+    figures = {"clocks": {}, "macros": {}, "resets": {}}
     if os.path.exists(results):
         with open(results) as stream:
             for line in stream:
                 words = line.split()
-                if words[:1] in (["clock"], ["macros"]):
+                if words[:1] == ["reset_path"]:
+                    figures["resets"][(words[1], words[2])] = words[3:]
+                elif words[:1] in (["clock"], ["macros"]):
                     group = "clocks" if words[0] == "clock" else "macros"
                     figures[group][words[1]] = dict(zip(words[2::2], words[3::2]))
                 elif len(words) == 2:
@@ -125,6 +131,16 @@ def judge(mode, corner, code, log, figures):
         if figures["scan_enable_slew_ps"] > SLEW_LIMIT:
             problems.append(f"scan_en slew {figures['scan_enable_slew_ps']:.1f} ps at "
                             f"{figures['scan_enable_slew_ps_pin']}, limit {SLEW_LIMIT:.0f}")
+    if mode == "func":
+        for reset, outputs in RESET_GATED.items():
+            for output in outputs:
+                found = figures["resets"].get((reset, output))
+                if not found:
+                    problems.append(f"no result for the reset path {reset} to {output}")
+                elif found[0] == "none":
+                    problems.append(f"no timed path from {reset} to {output}")
+                elif float(found[0]) < 0:
+                    problems.append(f"{reset} to {output} slack {float(found[0]):.1f} ps")
     if figures["unclocked_flops"]:
         problems.append(f"{int(figures['unclocked_flops'])} of {int(figures['flops'])} flops have no clock")
     for name in INSERTION_LIMIT:
@@ -194,6 +210,14 @@ def main():
             print(f"{mode:6} {corner:6} scan_en to {int(figures['scan_enable_pins'])} SE pins: "
                   f"setup {figures['scan_enable_setup_ps']:.1f} ps, hold {figures['scan_enable_hold_ps']:.1f} ps, "
                   f"slew {figures['scan_enable_slew_ps']:.1f} ps at {figures['scan_enable_slew_ps_pin']}")
+    print()
+    for mode, corner, _, _, figures in outcomes:
+        for (reset, output), found in sorted(figures["resets"].items()):
+            if found[0] == "none":
+                print(f"{mode:6} {corner:6} {reset} to {output}: no path")
+            else:
+                print(f"{mode:6} {corner:6} {reset} to {output}: arrival {float(found[1]):.1f} ps, "
+                      f"slack {float(found[0]):.1f} ps")
     print()
 
     problems = [problem for outcome in outcomes for problem in judge(*outcome)]

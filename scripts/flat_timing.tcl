@@ -125,6 +125,32 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
   }
 }
 
+# RESET ASSERTION
+# Each reset port must reach the outputs that its synchronizer gates through the clear arcs, so the
+# bound on the assertion is timed. With the arcs off the timer finds no such path.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  set gated {
+    core_rst_n {fr_tready tl_tready nf_tvalid}
+    lite_rst_n {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
+  }
+  foreach {reset outputs} $gated {
+    foreach output $outputs {
+      set ends [get_ports $output]
+      if {$reset eq "lite_rst_n"} {
+        set ends [get_pins -of_objects [get_nets $output] -filter "direction == output"]
+      }
+      set paths [find_timing_paths -from [get_ports $reset] -to $ends -path_delay max]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        puts $results [format "reset_path %s %s %.1f %.1f" $reset $output [get_property $path slack] $arrival]
+      } else {
+        puts $results "reset_path $reset $output none"
+      }
+    }
+  }
+}
+
 # INSERTION DELAY AND SKEW
 # Latency is the late arrival of the active edge at each flop's clock pin, less the clock's own edge
 # time, so lite_clk counts from the core_clk pin through the clock gate. core_clk also reaches the

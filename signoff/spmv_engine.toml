@@ -74,4 +74,4 @@ reason = "scan flops replace the plain flops after synthesis, and the sixteen ch
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch on lite_clk where the scan chain passes from the lite flops to core flops"
+reason = "lockup latch on core_clk where the scan chain passes from core flops to the lite flops"

@@ -634,7 +634,7 @@ module spmv_engine_tb;
   realtime core_rise_time;
   realtime lite_rise_time;
   realtime core_reset_time;
-  int      lite_edges_after_release;     // lite_clk_out edges since both resets were last released
+  int      lite_edges_after_release;     // lite_clk_out edges since lite_rst_n was last released
   int      lite_open_cycle;              // cycle of the third of those edges
 
   always @(posedge core_clk) begin
@@ -671,7 +671,6 @@ module spmv_engine_tb;
   always @(negedge core_rst_n) begin
     lite_rise_time = 0;
     core_edges_after_release = 0;
-    lite_edges_after_release = 0;
     core_reset_time = $realtime;
   end
 
@@ -731,11 +730,13 @@ module spmv_engine_tb;
     bit bready;
     logic [1:0] bresp;
     logic [4:0] port_outputs;         // awready, wready, bvalid, arready, rvalid
+    logic [4:0] previous_outputs;     // at the core edge before
+    bit lite_rose;                    // lite_clk_out rose at that edge
     @(posedge core_clk);
     fire = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_bvalid && axil_bready)
            || (axil_arvalid && axil_arready) || (axil_rvalid && axil_rready);
     port_outputs = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid};
-    in_reset = !lite_rst_n || !core_rst_n;
+    in_reset = !lite_rst_n;
     rvalid = axil_rvalid;
     rready = axil_rready;
     r_beat = {axil_rresp, axil_rdata};
@@ -748,23 +749,33 @@ module spmv_engine_tb;
       b_waiting = 1'b0;
     end
 
-    // The port is closed up to and including the second lite edge after both resets are released, and
+    // The port is closed by lite_rst_n alone, up to and including the second lite edge after its release.
     // lite_clk_out stops in a core reset, so the outputs are checked at every core edge until then.
-    if (checks_on && port_outputs != 5'b0 && (in_reset || lite_edges_after_release < 2)) begin
-      if (in_reset) begin
-        fail($sformatf("R7: AXI4-Lite ready or valid high while a reset is asserted (%b)", port_outputs));
+    if (checks_on && port_outputs != 5'b0 && (!lite_rst_n || lite_edges_after_release < 2)) begin
+      if (!lite_rst_n) begin
+        fail($sformatf("R7: AXI4-Lite ready or valid high while lite_rst_n is asserted (%b)", port_outputs));
       end else begin
-        fail($sformatf("R7: AXI4-Lite ready or valid high before lite edge %0d after release (%b)",
+        fail($sformatf("R7: AXI4-Lite ready or valid high before lite edge %0d after lite_rst_n is released (%b)",
                        lite_edges_after_release + 1, port_outputs));
       end
     end
 
+    // A core reset alone leaves the outputs as they are. A change between two core edges without a lite
+    // edge would reach the slave's own flops and a master behind a wire delay differently at the extra edge.
+    if (checks_on && !core_rst_n && lite_rst_n && !lite_rose && port_outputs != previous_outputs) begin
+      fail($sformatf("R7: AXI4-Lite ready or valid changed from %b to %b in a core reset", previous_outputs,
+                     port_outputs));
+    end
+    previous_outputs = port_outputs;
+    lite_rose = lite_clk_out;
+
     if (lite_clk_out) begin
-      if (checks_on && fire && (in_reset || lite_edges_after_release < 2)) begin
+      if (checks_on && fire && (!lite_rst_n || lite_edges_after_release < 2)) begin
         fail("R7: AXI4-Lite transfer while the register file is in reset");
       end
 
-      // A response that waits for its ready must hold, unless a reset has closed the port since.
+      // A response that waits for its ready must hold, also through a core reset, unless a lite reset has
+      // closed the port since.
       if (checks_on && r_waiting && (!rvalid || r_beat != r_waiting_beat)) begin
         fail($sformatf("AXI4-Lite read response changed from %h to %h (rvalid %0d) before rready", r_waiting_beat,
                        r_beat, rvalid));
@@ -779,7 +790,7 @@ module spmv_engine_tb;
       if (fire) begin
         last_progress = cycle;
       end
-      if (!in_reset && lite_edges_after_release < 1000) begin
+      if (lite_rst_n && lite_edges_after_release < 1000) begin
         lite_edges_after_release++;
         if (lite_edges_after_release == 3) begin
           lite_open_cycle = cycle;
@@ -1072,8 +1083,10 @@ module spmv_engine_tb;
     if ((kind & RESET_CORE) != 0 && (fr_tready || tl_tready || nf_tvalid)) begin
       fail("R7: a stream ready or valid output stays high after core_rst_n is asserted");
     end
-    if (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid) begin
-      fail($sformatf("R7: an AXI4-Lite ready or valid output stays high after reset %0d is asserted", kind));
+    if ((kind & RESET_LITE) != 0
+        && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid)) begin
+      fail($sformatf("R7: an AXI4-Lite ready or valid output stays high after lite_rst_n is asserted (reset %0d)",
+                     kind));
     end
   endtask
 
@@ -2236,6 +2249,319 @@ module spmv_engine_tb;
     end
   endtask
 
+  // CORE RESET AT THE EXTRA LITE EDGE
+  localparam int WIRE_DELAY_PS = 600;          // inside the 850 ps AXI4-Lite output budget
+  localparam int RESET_LEAD_PS = 300;          // core_rst_n falls this long before the extra edge
+  localparam int RACE_EDGES = 32;
+  localparam int QUIET_EDGES = 8;
+  localparam int RACE_NONE = 0;
+  localparam int RACE_REQUEST = 1;
+  localparam int RACE_RESPONSE = 2;
+
+  logic [40:0] slave_outputs;
+  realtime     slave_change_time [$];
+  logic [40:0] slave_change_value [$];
+  logic        seen_awready;                   // slave outputs as the master samples them
+  logic        seen_wready;
+  logic        seen_bvalid;
+  logic [1:0]  seen_bresp;
+  logic        seen_arready;
+  logic        seen_rvalid;
+  logic [31:0] seen_rdata;
+  logic [1:0]  seen_rresp;
+  bit          race_armed;
+
+  assign slave_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rdata,
+                          axil_rresp};
+
+  // The wire is a list of changes, because Verilator gives a delayed nonblocking assignment the value at
+  // the end of its delay, which is not a transport delay.
+  function automatic void drop_old_changes();
+    while (slave_change_time.size() > 1 && slave_change_time[1] <= $realtime - WIRE_DELAY_PS * 1ps) begin
+      void'(slave_change_time.pop_front());
+      void'(slave_change_value.pop_front());
+    end
+  endfunction
+
+  always @(slave_outputs) begin
+    slave_change_time.push_back($realtime);
+    slave_change_value.push_back(slave_outputs);
+    drop_old_changes();
+  end
+
+  // Returns 1 ps after the next lite_clk_out rising edge, with the slave outputs as they were one wire
+  // delay before it.
+  task automatic late_step(input string label);
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge core_clk);
+      drop_old_changes();
+      {seen_awready, seen_wready, seen_bvalid, seen_bresp, seen_arready, seen_rvalid, seen_rdata, seen_rresp}
+        = slave_change_value[0];
+      #(1ps);
+      guard++;
+      if (guard > 64) begin
+        fatal($sformatf("%s: lite_clk_out stays low for 64 core_clk cycles", label));
+      end
+    end while (!lite_clk_out);
+  endtask
+
+  // Called 1 ps after lite edge L-1, so that core_rst_n falls RESET_LEAD_PS ahead of edge L.
+  task automatic arm_core_reset();
+    race_armed = 1'b1;
+    fork
+      begin
+        #((2 * period_ps - RESET_LEAD_PS - 1) * 1ps);
+        pulse_resets(RESET_CORE, 0, 1'b0);
+      end
+    join_none
+  endtask
+
+  task automatic check_race_edge(input string label, input bit master_fire);
+    if (!race_armed) begin
+      return;
+    end
+    race_armed = 1'b0;
+    if (core_rst_n || differs($realtime - 1ps - core_reset_time, RESET_LEAD_PS * 1ps)) begin
+      fatal($sformatf("%s: the lite edge is not the extra edge %0d ps after core_rst_n falls", label,
+                      RESET_LEAD_PS));
+    end
+    if (!master_fire) begin
+      fatal($sformatf("%s: the master sees no handshake at the extra edge", label));
+    end
+  endtask
+
+  task automatic race_write(input string label, input logic [11:0] address, input logic [31:0] data,
+                            input int race, output logic [1:0] response, output bit done);
+    bit address_done;
+    bit data_done;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    int edges;
+
+    late_step(label);
+    axil_awaddr = address;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b0;
+    if (race == RACE_REQUEST) begin
+      if (!axil_awready || !axil_wready) begin
+        fatal($sformatf("%s: awready and wready are not both high at lite edge L-1", label));
+      end
+      arm_core_reset();
+    end
+    address_done = 1'b0;
+    data_done = 1'b0;
+    done = 1'b0;
+    response = 2'b11;
+    edges = 0;
+
+    while (!done) begin
+      late_step(label);
+      address_fire = axil_awvalid && seen_awready;
+      data_fire = axil_wvalid && seen_wready;
+      response_fire = axil_bready && seen_bvalid;
+      check_race_edge(label, race == RACE_REQUEST ? address_fire && data_fire : response_fire);
+      if (response_fire) begin
+        if (!address_done || !data_done) begin
+          fail($sformatf("%s: write response before the address and data of %h were taken", label, address));
+        end
+        response = seen_bresp;
+        done = 1'b1;
+      end
+      if (address_fire) begin
+        address_done = 1'b1;
+        axil_awvalid = 1'b0;
+      end
+      if (data_fire) begin
+        data_done = 1'b1;
+        axil_wvalid = 1'b0;
+      end
+
+      // bready goes up with bvalid already seen when the B handshake is the one to race
+      if (!done && address_done && data_done && !axil_bready && (race != RACE_RESPONSE || seen_bvalid)) begin
+        axil_bready = 1'b1;
+        if (race == RACE_RESPONSE) begin
+          arm_core_reset();
+        end
+      end
+
+      edges++;
+      if (!done && edges >= RACE_EDGES) begin
+        fail($sformatf("%s: write of %h to %h gets no response within %0d lite edges (AW taken %0d, W taken %0d)",
+                       label, data, address, RACE_EDGES, address_done, data_done));
+        break;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+  endtask
+
+  task automatic race_read(input string label, input logic [11:0] address, input int race,
+                           output logic [31:0] data, output logic [1:0] response, output bit done);
+    bit address_done;
+    bit address_fire;
+    bit response_fire;
+    int edges;
+
+    late_step(label);
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+    axil_rready = race != RACE_RESPONSE;
+    if (race == RACE_REQUEST) begin
+      if (!axil_arready) begin
+        fatal($sformatf("%s: arready is not high at lite edge L-1", label));
+      end
+      arm_core_reset();
+    end
+    address_done = 1'b0;
+    done = 1'b0;
+    data = 32'h0;
+    response = 2'b11;
+    edges = 0;
+
+    while (!done) begin
+      late_step(label);
+      address_fire = axil_arvalid && seen_arready;
+      response_fire = axil_rready && seen_rvalid;
+      check_race_edge(label, race == RACE_REQUEST ? address_fire : response_fire);
+      if (response_fire) begin
+        if (!address_done) begin
+          fail($sformatf("%s: read data %h before the address %h was taken", label, seen_rdata, address));
+        end
+        data = seen_rdata;
+        response = seen_rresp;
+        done = 1'b1;
+      end
+      if (address_fire) begin
+        address_done = 1'b1;
+        axil_arvalid = 1'b0;
+      end
+      if (!done && address_done && !axil_rready && seen_rvalid) begin
+        axil_rready = 1'b1;
+        arm_core_reset();
+      end
+
+      edges++;
+      if (!done && edges >= RACE_EDGES) begin
+        fail($sformatf("%s: read of %h gets no data within %0d lite edges (address taken %0d)", label, address,
+                       RACE_EDGES, address_done));
+        break;
+      end
+    end
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
+  // Both readies stay high, so a response that the slave still holds after the reset shows up here.
+  task automatic race_quiet(input string label);
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    for (int step = 0; step < QUIET_EDGES; step++) begin
+      late_step(label);
+      if (seen_bvalid) begin
+        fail($sformatf("%s: a second write response (%b) after the one taken", label, seen_bresp));
+      end
+      if (seen_rvalid) begin
+        fail($sformatf("%s: a second read response (%h) after the one taken", label, seen_rdata));
+      end
+    end
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
+  // Three registers with different values, so that a response one behind its request cannot pass.
+  task automatic race_reads(input string label, input logic [31:0] base);
+    logic [11:0] addresses [0:2];
+    logic [31:0] values [0:2];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    addresses = '{REG_ROW_BASE, REG_ID, REG_CONFIG};
+    values = '{base, ID_VALUE, {24'h0, 4'd8, 4'(lanes)}};
+    foreach (addresses[i]) begin
+      race_read(label, addresses[i], RACE_NONE, data, response, done);
+      if (done && (data != values[i] || response != OKAY)) begin
+        fail($sformatf("%s: later read of %h returns %h (%b), expected %h", label, addresses[i], data, response,
+                       values[i]));
+      end
+    end
+  endtask
+
+  task automatic race_check_write(input string label, input logic [1:0] response, input bit done);
+    if (done && response != OKAY) begin
+      fail($sformatf("%s: write answered %b", label, response));
+    end
+  endtask
+
+  task automatic race_check_read(input string label, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [1:0] response, input bit done, input logic [31:0] expected);
+    if (done && (data != expected || response != OKAY)) begin
+      fail($sformatf("%s: read of %h returns %h (%b), expected %h", label, address, data, response, expected));
+    end
+  endtask
+
+  function automatic void race_result(input string label, input int failures_before);
+    if (failures == failures_before) begin
+      $display("%s: answered once, later reads match", label);
+    end else begin
+      $display("%s: %0d failures", label, failures - failures_before);
+    end
+  endfunction
+
+  task automatic lite_reset_race();
+    string label;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    int failures_before;
+    $display("master sees the AXI4-Lite outputs %0d ps late, core_rst_n falls %0d ps before the extra edge",
+             WIRE_DELAY_PS, RESET_LEAD_PS);
+
+    // AW and W
+    label = "(a) AW and W at the extra edge";
+    race_write(label, REG_ROW_BASE, 32'h0000_3000, RACE_NONE, response, done);
+    race_check_write(label, response, done);
+    failures_before = failures;
+    race_write(label, REG_ROW_BASE, 32'h0000_5000, RACE_REQUEST, response, done);
+    race_check_write(label, response, done);
+    race_quiet(label);
+    race_reads(label, 32'h0000_5000);
+    race_result(label, failures_before);
+
+    // B
+    label = "(b) B at the extra edge";
+    failures_before = failures;
+    race_write(label, REG_ROW_BASE, 32'h0000_6000, RACE_RESPONSE, response, done);
+    race_check_write(label, response, done);
+    race_quiet(label);
+    race_reads(label, 32'h0000_6000);
+    race_result(label, failures_before);
+
+    // AR
+    label = "(c) AR at the extra edge";
+    failures_before = failures;
+    race_read(label, REG_ROW_BASE, RACE_REQUEST, data, response, done);
+    race_check_read(label, REG_ROW_BASE, data, response, done, 32'h0000_6000);
+    race_quiet(label);
+    race_reads(label, 32'h0000_6000);
+    race_result(label, failures_before);
+
+    // R
+    label = "(d) R at the extra edge";
+    failures_before = failures;
+    race_read(label, REG_ID, RACE_RESPONSE, data, response, done);
+    race_check_read(label, REG_ID, data, response, done, ID_VALUE);
+    race_quiet(label);
+    race_reads(label, 32'h0000_6000);
+    race_result(label, failures_before);
+  endtask
+
   // SCAN SHIFT
   localparam int SHIFT_PERIOD_PS = 5000;       // 200 MHz
   localparam int SHIFT_CYCLES = 64;
@@ -2438,6 +2764,7 @@ module spmv_engine_tb;
         sink_mode = 1;
         sink_percent = 70;
       end
+      "lite_reset_race": case_name = "";
       "probe", "overlap", "review_levels", "review_control", "review_resets", "errors", "stalls": begin
         case_name = test_name;
         fr_gap_percent = test_name == "probe" || test_name == "overlap" ? 0 : 15;
@@ -2446,8 +2773,12 @@ module spmv_engine_tb;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
-    load_case(case_name);
-    play(0, op_count);
+    if (test_name == "lite_reset_race") begin
+      lite_reset_race();
+    end else begin
+      load_case(case_name);
+      play(0, op_count);
+    end
     if (test_name == "resets") begin
       error_window();
       scan_shift();

@@ -22,8 +22,13 @@ set source [open $sdc_file]
 set text [read $source]
 close $source
 set view_sdc $views/${design}_views.sdc
+# Tcl reads \b in a pattern as a backspace, and the word boundary is \y.
+set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\y}]
+if {[lsearch -regexp $lines {set_driving_cell}] >= 0} {
+  error "set_driving_cell left in $view_sdc"
+}
 set copy [open $view_sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\b}] \n]
+puts $copy [join $lines \n]
 close $copy
 read_sdc $view_sdc
 source $kit/setRC.tcl

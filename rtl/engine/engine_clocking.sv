@@ -15,8 +15,6 @@ module engine_clocking
   output logic               ports_open
 );
 
-  logic lite_request_n;
-
   // CORE RESET
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -49,16 +47,9 @@ module engine_clocking
     .rst_out_n (lite_reset_n)
   );
 
-  // The AXI4-Lite handshakes close on either reset, but the lite state is kept
-  // through a core reset, so the port gate has a synchronizer of its own.
-  assign lite_request_n = core_rst_n & lite_rst_n;
-
-  reset_sync u_lite_port_reset_sync (
-    .clk       (lite_clk),
-    .rst_in_n  (lite_request_n),
-    .test_mode (test_mode),
-    .rst_out_n (lite_port_open)
-  );
+  // The AXI4-Lite port closes on the lite reset alone. Cleared by core_rst_n,
+  // it could drop a handshake at the extra lite edge on one side only.
+  assign lite_port_open = lite_reset_n;
 
   // RESET PIPELINE
   always_ff @(posedge core_clk) begin
