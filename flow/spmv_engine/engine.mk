@@ -143,7 +143,8 @@ $(ENGINE)/stamps/route_fix.stamp: $(ENGINE)/routed.odb FORCE
 $(ENGINE)/repaired.odb: $(ENGINE)/stamps/route_fix.stamp
 	$(ENGINE_FLOW) $(OPENROAD) -log $(ENGINE)/logs/route_fix.log flow/spmv_engine/route_fix.tcl
 
-# Input ports' hold paths get delay cells by ECO on the routed database (hold_fix.tcl), into hold_fixed.*.
+# Input ports' hold paths get delay cells, and nets over the slew limit a buffer at their driver, by ECO
+# on the routed database (hold_fix.tcl), into hold_fixed.*.
 $(ENGINE)/stamps/hold_fix.stamp: $(ENGINE)/repaired.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/repaired.def $(ENGINE_SLICE_LIBS) $(ENGINE_SETUP) flow/spmv_engine/hold_fix.tcl \
 	  flow/lib/corners.tcl

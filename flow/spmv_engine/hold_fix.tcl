@@ -18,6 +18,11 @@
 # out: with several corners in one session their generated clocks take the slow latency at the fast
 # corner (see hold.tcl), and their paths met hold by 11.3 ps or more at FF in r12's sign-off.
 #
+# The same stage mends a pin that is over the slew limit at SS on the extracted layout, which the
+# route stage's 20% margin on estimated wires can miss (r18: a 100 um spine net from an OR4x1 read
+# 344 ps against 320 ps). A buffer goes at the driver's output and takes over every load of the net,
+# so the driver sees a short stub and the buffer drives the wire. A port's net is listed and left.
+#
 # Two sessions, as in the ECO stage (flow/lib/eco.tcl), since a database written after extraction
 # lost wire segments in its GDS (r09). HOLD_FIX_STEP=choose extracts repaired.odb, times it at SS,
 # TT and FF, and writes each cell and the pin that it goes in front of to reports/hold_fix.txt.
@@ -34,6 +39,7 @@ set port_setup_floor 10.0      ;# ps, setup slack at SS kept through a pin that 
 # A BUFx2 comes first: most short port paths lack 1 to 5 ps, and in r13 an HB1 took 22 ps of setup
 # at SS from nf_tready's registers, which had 23 to 28 ps.
 set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set slew_buffer BUFx4f_ASAP7_75t_SL
 set corners {SS TT FF}
 set ::clock_tree_built 1
 file mkdir $::work/reports
@@ -217,10 +223,58 @@ if {$::env(HOLD_FIX_STEP) eq "choose"} {
     }
     flush $report
   }
+
+  # SLEW
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+        error "hold_fix: cannot read the slew report line '$line'"
+      }
+      lappend pins $pin
+    }
+    return $pins
+  }
+  set slew_before [slew_violators]
+  set slew_nets {}
+  set hold_count $count
+  foreach name $slew_before {
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$pin eq "" || $net eq ""} {
+      puts $report "slew: $name is a port, left"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts $report "slew: $name is driven by a port, left"
+      continue
+    }
+    if {[lsearch -exact $slew_nets [get_full_name $net]] >= 0} continue
+    lappend slew_nets [get_full_name $net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [pin_centre [db_iterm $driver]] x y
+    set inst [insert_buffer -load_pins $loads -buffer_cell $slew_buffer -location [list $x $y] \
+                -buffer_name $::block_name_prefix\_$count -net_name $::block_name_prefix\_net_$count]
+    estimate_cell_nets $inst
+    incr count
+    puts $chosen [list [get_full_name $driver] $slew_buffer driver]
+    puts $report "slew: $name, $slew_buffer at the output of [get_full_name $driver] for [llength $loads] loads"
+  }
+  puts $report [format "slew: %d pins over the limit before, %d after the buffers (estimated nets)" \
+                  [llength $slew_before] [llength [slew_violators]]]
   close $chosen
   puts $report "after the cells, paths still short of $port_hold_margin ps:"
   short_paths $report
-  puts $report "hold_fix: $count hold cells chosen, $short insertion points short of $port_hold_margin ps"
+  puts $report "hold_fix: $hold_count hold cells and [llength $slew_nets] slew buffers chosen, $short insertion\
+    points short of $port_hold_margin ps"
   close $report
   puts [exec cat $::work/reports/hold_fix_choice.txt]
   exit
@@ -255,13 +309,17 @@ if {[llength $edits]} {
   set touched {}
   set count 0
   foreach edit $edits {
-    lassign $edit name cell
+    lassign $edit name cell place
     set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
     if {[llength $pin] != 1} { error "hold_fix: no pin $name" }
     set iterm [db_iterm $pin]
     lappend touched [[$iterm getNet] getName]
     lassign [pin_centre $iterm] x y
-    set inst [insert_buffer -load_pins $pin -buffer_cell $cell -location [list $x $y] \
+    set loads $pin
+    if {$place eq "driver"} {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    }
+    set inst [insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] \
                 -buffer_name ${block_name_prefix}_$count -net_name ${block_name_prefix}_net_$count]
     lappend new [sta::sta_to_db_inst $inst]
     puts "hold_fix: $cell before $name"
