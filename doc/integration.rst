@@ -7,8 +7,8 @@ partitions of 132.354 x 126.360 um in two rows of four, with the spine logic in
 a 30.24 um band between the rows. One clock enters (``core_clk``, 943 ps) and
 one leaves (``lite_clk_out``, the divided AXI4-Lite clock). Signals are routed
 on M2 to M7, and the supply grid uses M1, M2 and M7 to M9. The figures come from
-run r15, the clean build of release 1.0 (commit ``3f0c2d9``, whose flow inputs
-are those of ``2b347c4``, where r15 started), unless a row names another run.
+run r18, the signed-off build at commit ``196d12f``, unless a row names another
+run. The slice's layout in r18 is that of r15, the build of release 1.0.
 Ports and registers are specified in the Macon-SPMV interface note.
 
 Outline and pins
@@ -16,7 +16,7 @@ Outline and pins
 
 The LEF abstract obstructs M1 to M9 over the whole die, so the chip cannot
 route across the macro. Every signal pin sits on the die edge. The slices are
-placed as follows (r15, ``final.def``):
+placed as follows (r18, ``final.def``):
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ placed as follows (r15, ``final.def``):
      - x from 276.966 to 288.900 um
 
 The pins are summarized by interface below. They are read from the LEF
-abstract of r15 (542 signal pins, plus ``VDD`` and ``VSS``).
+abstract of r18 (542 signal pins, plus ``VDD`` and ``VSS``).
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,8 @@ The engine's Liberty views carry ``min_clock_tree_path`` and
 sets both to the least and most latency that ``report_clock_latency
 -include_internal_latency`` gives in the view's own one-corner session, which
 counts each slice's tree and leaves out derates, because the model is written
-without them. In r15 they are, rising edge, 404.6 and 469.4 ps at SS, 315.6 and
-392.5 ps at TT, and 263.6 and 348.6 ps at FF. A chip session that times the
+without them. In r18 they are, rising edge, 391.7 and 452.8 ps at SS, 314.1 and
+376.1 ps at TT, and 262.9 and 332.5 ps at FF. A chip session that times the
 engine by its Liberty view balances against these arcs. The flat figures above
 include the 5% derates and are the ones to use for the margin of a hold check
 across the boundary.
@@ -274,12 +274,13 @@ final netlist of r15.
        valid gates
 
 The ``hold_fix`` stage keeps 25 ps of hold at the engine level on the input
-ports' paths. In r15 it inserted 11 cells (ten ``BUFx2`` and one ``HB1``) on
-the 13 port paths that had less, the shortest of which had 13.3 ps at FF
-(``fr_tvalid``), and its estimate before routing the new cells left none under
-25 ps. The engine's whole sign-off run reads +4.8 ps of hold at FF over
-all its paths (a scan link, not a port). No path from ``nf_tready`` was short of
-25 ps in r15. ``nf_tready`` is not registered, so the router block on the east
+ports' paths. In r18 it inserted 32 cells (31 ``BUFx2`` and one ``HB2``) on
+the port paths that had less, the shortest of which had 7.3 ps at FF
+(``tl_tuser[1]``), and its estimate before routing the new cells left one path
+short, ``tl_tuser[0]`` to the packet's target-error flag at 13.8 ps at FF. The
+same stage put one buffer on a spine net that was over the slew limit. The
+engine's whole sign-off run reads +4.5 ps of hold at FF over all its paths (a
+scan link, not a port). No path from ``nf_tready`` was short of 25 ps in r18. ``nf_tready`` is not registered, so the router block on the east
 edge must keep the 0 ps minimum of its budget.
 
 Resets
@@ -363,8 +364,7 @@ The static IR limit of 3% a rail is shared as 1.0% inside a slice and 2.0% in
 the top grid, because the drops of the two levels add. Each level was analysed
 by its whole sign-off run at TT (0.7 V) with the workload's power and ideal
 supplies at its own pins. The top's analysis takes each slice at the power of
-its own run (67.7 mW). The figures below are those of r15 and of the release
-runs on the same build, which read the same.
+its own run (67.7 mW). The figures below are those of r18, equal to r15's.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -380,13 +380,13 @@ runs on the same build, which read the same.
      - 1.0%
      - 0.379% (2.65 mV)
      - 0.309% (2.16 mV)
-     - r15
+     - r18
    * - ``spmv_engine`` top grid
      - its 52 M9 straps per net
      - 2.0%
      - 0.872% (6.10 mV, at slice 6)
      - 0.714% (4.99 mV, at slice 5)
-     - r15
+     - r18
    * - both levels
      -
      - 3.0%
@@ -402,8 +402,9 @@ Power at TT on the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power is read on the final netlist with extracted parasitics and the activity of
-the bench's ``test=workload`` run (8,806 ns at 943 ps). The figures are from r15's
-whole sign-off runs; the release runs on the same build read the same. The activity comes from
+the bench's ``test=workload`` run (8,806 ns at 943 ps). The groups are from r15's
+whole sign-off runs. r18 reads the same slice total and an engine total of
+556.5 mW, as r15, and its groups were not tabulated. The activity comes from
 a simulation without cell delays, so glitch power is not counted.
 
 .. list-table::
@@ -485,8 +486,9 @@ What was not run
 ----------------
 
 * DRC: each whole sign-off run checks a fifth of the die's windows, 331 of
-  the engine's 1,653 and 37 of the slice's 182 (r15 and r16). Further draws on
-  the same layout (r16) found no marker in a judged rule either. With eight
+  the engine's 1,653 and 37 of the slice's 182 (r15, r16 and r18, with no
+  marker in a judged rule). Further draws on r15's layout (r16) found no
+  marker in a judged rule either, and none was made on r18's engine. With eight
   more draws the slice's checked windows reach 128 of 182, and with two more
   the engine's reach 623 of 1,653 (``scripts/drc_window_union.py``). The other
   windows were not checked. Markers in the rules that stock blocks break too
@@ -503,6 +505,7 @@ What was not run
 * No check compares either level's Liberty view with its layout. Flat timing
   over both levels, the project's own script, stands in for the slice views
   at the engine level, and no check reads the engine's views.
-* Release 1.0 (r16) judged the build of r15 at commit ``3f0c2d9``. The release
-  runs did not rebuild the layout; ``runs/r16_release.rst`` shows that no flow
-  input changed between the build and that commit.
+* Release 1.0 (r16) judged the build of r15 at commit ``3f0c2d9``. No release
+  run and no ``make handoff`` were made on r18's build, whose engine differs
+  from r15's in the AXI4-Lite reset gate, the reset bound and the hold-fix
+  stage.

@@ -4,19 +4,19 @@ spmv_engine,bench_first_product_cycles,5
 spmv_engine,bench_lane_rate,1
 spmv_engine,bench_lane_rate_new_rows,1
 spmv_engine,bench_nf_rate,1
-spmv_engine,cell_area_um2,5109.39
+spmv_engine,cell_area_um2,5082.89
 spmv_engine,core_area_um2,160117
 spmv_engine,die_area_um2,160117
-spmv_engine,excepted_endpoints,24
-spmv_engine,exceptions,4
-spmv_engine,hold_slack_ns,0.004836
+spmv_engine,excepted_endpoints,597
+spmv_engine,exceptions,5
+spmv_engine,hold_slack_ns,0.004534
 spmv_engine,max_delays_ns,0.943
 spmv_engine,period_ns,0.943
-spmv_engine,power_mw,556.538
-spmv_engine,setup_slack_ns,0.027095
-spmv_engine,synth_cells,30006
-spmv_engine,timed_endpoints,36812
-spmv_engine,wire_length_um,402745
+spmv_engine,power_mw,556.49
+spmv_engine,setup_slack_ns,0.007952
+spmv_engine,synth_cells,29959
+spmv_engine,timed_endpoints,36805
+spmv_engine,wire_length_um,400156
 spmv_slice,bench_cycles,9339
 spmv_slice,bench_first_product_cycles,5
 spmv_slice,bench_lane_rate,1

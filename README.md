@@ -13,38 +13,42 @@ AXI4-Lite on a divided clock.
 
 ## Targets and results
 
-The figures come from r15, one `make signoff` of both levels from a fresh
-clone with `build/` empty, at commit `5700303` (flow inputs as at `2b347c4`),
-unless a row names another run. r16 is release 1.0, `signoff run --release` at
-both levels on that build at commit `3f0c2d9`, which read the same figures.
+The figures come from r18, a build of both levels with `build/` empty at the
+flow inputs of commit `196d12f` (`make slice-final`, `make engine-final`, each
+level's whole sign-off run with `--record`, and `make signoff-scripts
+CHECK_STAGE=final`), unless a row names another run. r18 changed the engine's
+RTL, constraints and hold-fix stage. The slice's layout and figures equal r15's.
+r16 is release 1.0, `signoff run --release` at both levels on r15's build at
+commit `3f0c2d9`, before those changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice, routed and extracted: setup at SS, hold at FF | not negative | +53.4 ps, +14.9 ps | r15 |
-| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +27.1 ps, +4.8 ps | r15 |
-| Shift mode, setup at SS, `scan_en` free: slice / engine | not negative | +2,578.2 / +2,270.3 ps | r15 |
-| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +12.6 / +125.6 / +179.8 ps | r15, `make signoff-scripts` |
-| Flat timing, hold at SS / TT / FF, both modes | not negative | +23.0 / +12.1 / +4.8 ps | r15 |
-| Flat, `scan_en` to all 55,413 SE pins at SS: setup, hold, slew | not negative, at most 320 ps | +2,074.3 ps, +193.4 ps, 61.8 ps | r15 |
-| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 472.7 to 524.0 ps (SRAM clock pins to 524.5 ps) | r15 |
-| lite_clk insertion, flat at SS | at most 714 ps | 472.7 to 477.4 ps | r15 |
-| Skew per domain over every flop of both levels, flat | at most 100 ps | core 51.3 ps at SS, 72.8 ps at FF; lite 4.7 ps | r15 |
-| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r15 |
-| Slice SIGNOFF | PASS | **PASS** (28 checks) | r15 |
-| Engine SIGNOFF | PASS | **PASS** (29 checks) | r15 |
-| Release bars, `signoff run --release`: slice / engine | PASS, nothing open | **PASS** (29 checks) / **PASS** (30 checks) | r16, release 1.0 |
+| Slice, routed and extracted: setup at SS, hold at FF | not negative | +53.4 ps, +14.9 ps | r18 |
+| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +8.0 ps, +4.5 ps | r18 |
+| Shift mode, setup at SS, `scan_en` free: slice / engine | not negative | +2,578.2 / +549.9 ps (engine: `core_rst_n` assertion bound) | r18 |
+| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +12.5 / +124.7 / +184.9 ps | r18, `make signoff-scripts` |
+| Flat timing, hold at SS / TT / FF, both modes | not negative | +25.1 / +11.8 / +4.5 ps | r18 |
+| Reset assertion, port to each gated ready or valid output, flat at SS | at most 943 ps (stream outputs with their budget) | slack +18.8 ps (`nf_tvalid`) to +619.6 ps, all eight timed | r18, `flat_timing` |
+| Flat, `scan_en` to all 55,413 SE pins at SS: setup, hold, slew | not negative, at most 320 ps | +2,077.2 ps, +227.6 ps, 61.8 ps | r18 |
+| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 459.3 to 506.5 ps (SRAM clock pins to 507.0 ps) | r18 |
+| lite_clk insertion, flat at SS | at most 714 ps | 469.0 to 473.8 ps | r18 |
+| Skew per domain over every flop of both levels, flat | at most 100 ps | core 47.2 ps at SS, 56.5 ps at FF; lite 4.8 ps | r18 |
+| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r18 |
+| Slice SIGNOFF | PASS | **PASS** (28 checks) | r18 |
+| Engine SIGNOFF | PASS | **PASS** (29 checks) | r18 |
+| Release bars, `signoff run --release`: slice / engine | PASS, nothing open | **PASS** (29 checks) / **PASS** (30 checks) on r15's build; not run on r18's | r16, release 1.0 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
-| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r15 |
-| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 30,006 | r15 |
-| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r15, `goals` |
-| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r15, `check_engine_floorplan` |
-| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r15, `check-scan-slice`, `check-scan-engine` |
-| SLVT share | at most 35% of cells | 4.4% slice, 7.6% top, 4.7% engine with slices | r15, `check_vt_mix` |
-| 256x64 macro instances | none | none | r15, `check-no-256x64` |
-| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 96.7% (29 of 30) / 95% (19 of 20) | r15; slice r17 |
-| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r15 |
-| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r15 |
+| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r18 |
+| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 29,959 | r18 |
+| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r18, `goals` |
+| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r18, `check_engine_floorplan` |
+| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r18, `check-scan-slice`, `check-scan-engine` |
+| SLVT share | at most 35% of cells | 4.4% slice, 7.7% top, 4.7% engine with slices | r18, `check_vt_mix` |
+| 256x64 macro instances | none | none | r18, `check-no-256x64` |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 96.7% (29 of 30) / 95% (19 of 20) | r18 |
+| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r18 |
+| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r18 |
 
 Figures marked as estimates rest on the kit's fakeram views, which are
 characterized at one typical point. How the flat figures and cell counts are
@@ -53,34 +57,34 @@ every corner, budgets, resets, grid and power) are in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0 is commit `3f0c2d9`.** On it, `signoff run --release` ended
-`SIGNOFF PASS spmv_slice: 29 passed` and `SIGNOFF PASS spmv_engine: 30
-passed`, with nothing pending, on the build of r15, and `make handoff`
-collected the hand-off views from that build (`runs/r16_release.rst`). Later
-commits change documents, records, scripts that build no result, and one bench
-case that catches a surviving mutant (r17). The design, its constraints and
-its flow are unchanged since then.
+Both levels are **signed off** on the build of r18 (`runs/r18_reset_port.rst`):
+`SIGNOFF PASS spmv_slice: 28 passed` and `SIGNOFF PASS spmv_engine: 29
+passed`, the die-area goals included, with `signoff/pending` empty, and
+`signoff-scripts: PASS` on the same netlists. r18 ran the targets that `make
+signoff` chains one at a time, at the pinned 12 threads, from an empty
+`build/`. The RTL changed after release 1.0 for one failing test (the AXI4-Lite
+port in a core reset, `doc/notes.rst`), the engine's reset constraints now
+reach through the synchronizers, and the engine's hold-fix stage also mends
+slew.
 
-Both levels are **signed off** by one `make signoff` from a fresh clone with
-`build/` empty, at the pinned 12 threads (r15): `SIGNOFF PASS spmv_slice: 28
-passed` and `SIGNOFF PASS spmv_engine: 29 passed`, the die-area goals
-included, with `signoff/pending` empty. Every own script passed on that build (`signoff-scripts: PASS`, and `make signoff` ended with `every level signed off and every script passed` in 3 hours 33 minutes). `runs/r15_clean_build.rst` gives each stage's
-wall time and peak memory. The RTL is frozen at commit `fd526e0`. An
-RTL change now needs a reason from a report, a review or a failing test
-(`doc/notes.rst`).
+**Release 1.0 is commit `3f0c2d9`** (`runs/r16_release.rst`). Its release runs
+and `make handoff` were made on r15's build. No release run has been made on
+r18's build, so release 1.0 does not have these changes.
 
 ## Open items
 
-- Hold-fix routing: the engine's `hold_fix` stage routes its 11 cells in three
-  router iterations and left one M2 spacing marker near the clock root, which
-  the sign-off's routing, DRC and LVS checks pass. Six iterations cleared it in
-  a rerun of that step (r15). The limit was not changed, so that the signed-off
-  build stays the one that `make signoff` makes.
+- Hold-fix routing: in r18 the engine's `hold_fix` stage routed its 32 hold
+  cells and one slew buffer with no marker left. Its three router iterations
+  left one M2 marker in r15's build, and six cleared it then. The limit is
+  unchanged.
 - Slice hold buffers: the slice's clock stage still repairs scan links to
-  20 ps, 5,562 hold buffers in r15. The engine's split margins (r14) would
-  apply there too.
-- Worst hold: the engine's +4.8 ps at FF is a scan link, repaired to 10 ps on
-  estimated wires (r14, r15).
+  20 ps, 5,562 hold buffers in r15 and r18. The engine's split margins (r14)
+  would apply there too.
+- Worst hold: the engine's +4.5 ps at FF is a scan link in the spine, repaired
+  to 10 ps on estimated wires (r14, r18).
+- Reset bound on the AXI4-Lite outputs: the bound ends at their output buffers,
+  and OpenSTA warns at each constraint read that those pins are not valid
+  endpoints (STA-1551, five lines) before it times them as internal endpoints.
 - Mutants: in the engine's draw, mutant 15 (a row-index SRAM enable held on)
   survives, because the `design` check refuses a bench that reaches inside the
   design (r10). Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13
@@ -88,10 +92,10 @@ RTL change now needs a reason from a report, a review or a failing test
   the slice configuration's draw, mutant 4 (frontier ID bit 30 lost) is caught
   since r17, and mutants 10 (a row-index bit that the fetch never reads) and
   107 (the `test_mode` gate of an accumulator SRAM enable) survive, because no
-  port shows them under the interface note (r17). Release 1.0 predates r17's
-  test.
+  port shows them under the interface note (r17, r18).
 - `make engine-ir` reads a slice power file that only the placed slice views
   write, so it fails on the routed views. It is not part of `make signoff`.
+- No `signoff run --release` and no `make handoff` were run on r18's build.
 
 ## Tools
 
