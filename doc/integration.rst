@@ -89,7 +89,7 @@ The chip drives ``core_clk`` on the south edge. From that pin the tree reaches
 the top flops, the eight slice clock pins (an H of four levels in the spine)
 and, through a clock gate that passes every second pulse, the AXI4-Lite flops.
 The table gives the least and most clock arrival over every register clock pin
-of both levels, read flat on the extracted layout (r15 netlists and parasitics of both whole
+of both levels, read flat on the extracted layout (r18 netlists and parasitics of both whole
 sign-off runs, propagated clocks, 5% derates). The DMA and router neighbours
 should balance their own trees against these figures.
 
@@ -102,32 +102,32 @@ should balance their own trees against these figures.
      - SRAM clock pins, latest
      - Mean at the engine's own registers
    * - SS
-     - 472.7 to 524.0
-     - 410.5 to 455.0
-     - 524.5
-     - 454.4
+     - 459.3 to 506.5
+     - 399.7 to 439.2
+     - 507.0
+     - 452.9
    * - TT
-     - 361.5 to 425.4
-     - 315.3 to 370.1
-     - 431.1
-     - 351.2
+     - 360.0 to 408.2
+     - 313.8 to 354.4
+     - 413.8
+     - 349.5
    * - FF
-     - 297.5 to 370.3
-     - 260.8 to 323.2
-     - 378.7
-     - 292.3
+     - 296.9 to 353.4
+     - 260.1 to 307.9
+     - 361.8
+     - 290.7
 
 Every figure in the first three columns comes from
 ``scripts/integration_clocks.py`` (``make integration-clocks
 CHECK_STAGE=final`` after a whole sign-off run), which runs the flat timing session of
-``scripts/flat_timing.py`` (functional mode, one corner a session) on the r15
+``scripts/flat_timing.py`` (functional mode, one corner a session) on the r18
 netlists and parasitics and then reads the early and late arrival at every
 register and SRAM clock pin in the same session. Its late arrivals equal those
-of the flat timing check that ``make signoff`` ran on r15. The last column is
+of the flat timing check that r18's own scripts ran. The last column is
 the mean arrival, midway between early and late, that the engine's whole
-sign-off run of r15 measured over the top's own registers, and the port budgets
+sign-off run of r18 measured over the top's own registers, and the port budgets
 count from the register pin nearest it. The flat skew of the late arrivals is
-51.3 ps at SS, 63.9 ps at TT and 72.8 ps at FF, against 100 ps. The SRAM clock
+47.2 ps at SS, 48.2 ps at TT and 56.5 ps at FF, against 100 ps. The SRAM clock
 pin figures depend on the pin loads of the kit's typical-only SRAM views, so
 they are estimates.
 
@@ -159,19 +159,19 @@ edges after ``core_rst_n`` is asserted.
      - Lite flops, late arrival
      - ``lite_clk_out`` rising edge, early to late
    * - SS
-     - 472.7 to 477.4
-     - 471.6 to 541.6
+     - 469.0 to 473.8
+     - 470.2 to 540.1
    * - TT
-     - 352.5 to 357.1
-     - 357.3 to 408.1
+     - 350.4 to 355.2
+     - 357.0 to 407.7
    * - FF
-     - 284.3 to 289.2
-     - 294.4 to 334.5
+     - 282.8 to 288.0
+     - 294.5 to 334.8
 
 Both columns are from the ``scripts/integration_clocks.py`` sessions above
-(r15), the ``lite_clk_out`` edge with the 5 fF load that the block constraints
-put on every output. The falling edge of ``lite_clk_out`` arrives 482.4 ps
-(SS), 484.5 ps (TT) and 484.6 ps (FF) after its rising edge, late arrival.
+(r18), the ``lite_clk_out`` edge with the 5 fF load that the block constraints
+put on every output. The falling edge of ``lite_clk_out`` arrives 482.2 ps
+(SS), 484.5 ps (TT) and 484.2 ps (FF) after its rising edge, late arrival.
 
 Port timing
 -----------
@@ -231,7 +231,7 @@ has it resolved to a register clock pin, so a chip session needs no part of
 that installation.
 
 How each port meets its first register is given below, from the RTL and the
-final netlist of r15.
+final netlist of r15, and the AXI4-Lite gate from the RTL of r18.
 
 .. list-table::
    :header-rows: 1
