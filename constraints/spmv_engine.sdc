@@ -92,7 +92,8 @@ if {$mode eq "shift"} {
   port_budget $core_mean 2000 2000 {fr_tvalid fr_tdata[*] fr_tlast} {fr_tready}
   port_budget $core_mean 2000 2000 {tl_tvalid tl_tdata[*] tl_tlast tl_tdest[*] tl_tuser[*]} {tl_tready}
   port_budget $core_mean 2000 2000 {nf_tready} {nf_tvalid nf_tdata[*] nf_tlast}
-  port_budget [at_mean_arrival lite_clk] 2000 2000 $axil_inputs $axil_outputs
+  set axil_output_budget 2000
+  port_budget [at_mean_arrival lite_clk] 2000 $axil_output_budget $axil_inputs $axil_outputs
   port_budget $core_mean 2000 2000 {test_mode scan_en scan_in[*]} {scan_out[*]}
 } else {
   # frontier
@@ -105,7 +106,8 @@ if {$mode eq "shift"} {
   port_budget $core_mean 470 470 {nf_tready} {nf_tvalid nf_tdata[*] nf_tlast}
 
   # AXI4-Lite, against the forwarded clock at its pin
-  port_budget {-clock lite_clk_out} 850 850 $axil_inputs $axil_outputs
+  set axil_output_budget 850
+  port_budget {-clock lite_clk_out} 850 $axil_output_budget $axil_inputs $axil_outputs
 
   # test
   port_budget $core_mean 380 470 {test_mode scan_en scan_in[*]} {scan_out[*]}
@@ -120,12 +122,12 @@ set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
 
 # The stream outputs count their port budget into the period, so the partner's registers see them
-# low within it. The AXI4-Lite master is held in the same lite reset, so those outputs are bounded at
-# their drivers without the budget. The timer warns that a driver pin is not a valid endpoint, and
-# then times it as an internal one, which ends these paths before the ports.
+# low within it. The AXI4-Lite master is held in the same lite reset, so its ready and valid outputs
+# need only reach their pins within the period: the bound from lite_rst_n to those ports adds their
+# output budget back. It names the ports, so the clocked paths to them keep their budget and hold.
 set lite_closed {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
-set_max_delay 943 -ignore_clock_latency -from [get_ports lite_rst_n] \
-  -to [get_pins -of_objects [get_nets $lite_closed] -filter "direction == output"]
+set_max_delay [expr {943 + $axil_output_budget}] -ignore_clock_latency -from [get_ports lite_rst_n] \
+  -to [get_ports $lite_closed]
 
 # Release is retimed by the synchronizers, so no hold relation exists at the reset ports.
 set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]

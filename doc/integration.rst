@@ -218,9 +218,11 @@ constraints. Setup uncertainty is 28 ps and hold uncertainty 10 ps.
 The 943 ps on the reset ports bounds their assertion, through the
 synchronizers' clear arcs, to every register that a synchronizer's output
 reaches, to ``fr_tready``, ``tl_tready`` and ``nf_tvalid`` with their output
-budgets counted in, and to the drivers of the AXI4-Lite ready and valid
-outputs. The AXI4-Lite master is held in the same lite reset, so those outputs
-are bounded without their budget. OpenSTA follows a clear arc only with
+budgets counted in, and to the pins of the AXI4-Lite ready and valid outputs.
+The AXI4-Lite master is held in the same lite reset, so the bound from
+``lite_rst_n`` to those five ports adds their output budget back (943 + 850
+ps in functional mode). The clocked paths to the same ports keep their 850 ps
+budget and their hold check. OpenSTA follows a clear arc only with
 ``sta_preset_clear_arcs_enabled`` set, which the block constraints and the
 hand-off SDC do.
 

@@ -86,13 +86,17 @@ def run_session(args, mode, corner, libs):
     with open(log, "w") as stream:
         code = subprocess.run(["sta", "-no_init", "-exit", script],
                               env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
-    figures = {"clocks": {}, "macros": {}, "resets": {}}
+    figures = {"clocks": {}, "macros": {}, "resets": {}, "ports": {}, "constant_ports": []}
     if os.path.exists(results):
         with open(results) as stream:
             for line in stream:
                 words = line.split()
                 if words[:1] == ["reset_path"]:
                     figures["resets"][(words[1], words[2])] = words[3:]
+                elif words[:1] == ["port_constant"] and len(words) == 3:
+                    figures["constant_ports"].append(f"{words[1]} ({words[2]})")
+                elif words[:1] == ["port_path"] and len(words) == 6:
+                    figures["ports"][words[1]] = {"setup": words[2:4], "hold": words[4:6]}
                 elif words[:1] in (["clock"], ["macros"]):
                     group = "clocks" if words[0] == "clock" else "macros"
                     figures[group][words[1]] = dict(zip(words[2::2], words[3::2]))
@@ -106,7 +110,8 @@ def run_session(args, mode, corner, libs):
 
 def judge(mode, corner, code, log, figures):
     problems = []
-    needed = ("unannotated_loaded", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "flops", "unclocked_flops")
+    needed = ("unannotated_loaded", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "output_ports", "flops",
+              "unclocked_flops")
     missing = [key for key in needed if key not in figures]
     if mode == "shift":
         missing += [key for key in SCAN_ENABLE if key not in figures]
@@ -121,6 +126,17 @@ def judge(mode, corner, code, log, figures):
     for check in ("setup", "hold"):
         if figures[f"{check}_wns_ps"] < 0:
             problems.append(f"{check} slack {figures[f'{check}_wns_ps']:.1f} ps, TNS {figures[f'{check}_tns_ps']:.1f} ps")
+    if not figures["output_ports"]:
+        problems.append("no output port found")
+    elif len(figures["ports"]) + len(figures["constant_ports"]) != figures["output_ports"]:
+        problems.append(f"{len(figures['ports']) + len(figures['constant_ports'])} port results for "
+                        f"{int(figures['output_ports'])} output ports")
+    for port, checks in sorted(figures["ports"].items()):
+        for check, (slack, clock) in checks.items():
+            if slack == "none":
+                problems.append(f"no timed {check} path from a clock to the output {port}")
+            elif float(slack) < 0:
+                problems.append(f"{check} slack {float(slack):.1f} ps at the output {port} ({clock})")
     if mode == "shift":
         if not figures["scan_enable_pins"]:
             problems.append("no scan flop SE pin found")
@@ -218,6 +234,22 @@ def main():
             else:
                 print(f"{mode:6} {corner:6} {reset} to {output}: arrival {float(found[1]):.1f} ps, "
                       f"slack {float(found[0]):.1f} ps")
+    print()
+    print(f"{'mode':6} {'corner':6} {'outputs':18} {'ports':>6} {'setup ps':>10} {'hold ps':>10}")
+    for mode, corner, _, _, figures in outcomes:
+        groups = {}
+        for port, checks in figures["ports"].items():
+            groups.setdefault(port.split("_")[0] + "_*", []).append(checks)
+        for group, entries in sorted(groups.items()):
+            worst = []
+            for check in ("setup", "hold"):
+                slacks = [entry[check][0] for entry in entries]
+                timed = [float(slack) for slack in slacks if slack != "none"]
+                untimed = len(slacks) - len(timed)
+                worst.append(f"{untimed} untimed" if untimed else f"{min(timed):.1f}")
+            print(f"{mode:6} {corner:6} {group:18} {len(entries):>6} {worst[0]:>10} {worst[1]:>10}")
+        if figures["constant_ports"]:
+            print(f"{mode:6} {corner:6} tied, no path: {' '.join(sorted(figures['constant_ports']))}")
     print()
 
     problems = [problem for outcome in outcomes for problem in judge(*outcome)]

@@ -86,6 +86,64 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
 elapsed timed
 
+# OUTPUT PORTS
+# Every output port that is not a clock source must end a setup path and a hold path that a clock
+# launches and the port's output delay checks. An exception that ends such paths before the port leaves
+# the port with neither, and the timer then reports nothing at it. An output that a tie cell drives,
+# through buffers and inverters only, carries no path and is listed apart with that cell.
+proc tie_driver {name} {
+  set net [get_nets -quiet $name]
+  for {set level 0} {$level < 16 && [llength $net]} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {![llength $inputs]} {
+      return [get_property $cell ref_name]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+  }
+  return ""
+}
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set outputs 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources} {
+    continue
+  }
+  incr outputs
+  set tie [tie_driver $name]
+  if {$tie ne ""} {
+    puts $results "port_constant $name $tie"
+    continue
+  }
+  set found {}
+  foreach side {max min} {
+    set paths [find_timing_paths -from [all_clocks] -to $port -path_delay $side]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set clock [get_property $path endpoint_clock]
+      lappend found [format %.1f [get_property $path slack]] [expr {[llength $clock] ? [get_name $clock] : "-"}]
+    } else {
+      lappend found none -
+    }
+  }
+  puts $results "port_path $name $found"
+}
+puts $results "output_ports $outputs"
+elapsed outputs
+
 # SCAN ENABLE
 # In shift mode scan_en is free, so its tree to every SE pin of both levels is timed here from the
 # engine port at the shift clock.
@@ -135,11 +193,7 @@ if {$::env(SIGNOFF_MODE) eq "func"} {
   }
   foreach {reset outputs} $gated {
     foreach output $outputs {
-      set ends [get_ports $output]
-      if {$reset eq "lite_rst_n"} {
-        set ends [get_pins -of_objects [get_nets $output] -filter "direction == output"]
-      }
-      set paths [find_timing_paths -from [get_ports $reset] -to $ends -path_delay max]
+      set paths [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max]
       if {[llength $paths]} {
         set path [lindex $paths 0]
         set arrival [get_property [lindex [get_property $path points] end] arrival]
