@@ -92,8 +92,7 @@ if {$mode eq "shift"} {
   port_budget $core_mean 2000 2000 {fr_tvalid fr_tdata[*] fr_tlast} {fr_tready}
   port_budget $core_mean 2000 2000 {tl_tvalid tl_tdata[*] tl_tlast tl_tdest[*] tl_tuser[*]} {tl_tready}
   port_budget $core_mean 2000 2000 {nf_tready} {nf_tvalid nf_tdata[*] nf_tlast}
-  set axil_output_budget 2000
-  port_budget [at_mean_arrival lite_clk] 2000 $axil_output_budget $axil_inputs $axil_outputs
+  port_budget [at_mean_arrival lite_clk] 2000 2000 $axil_inputs $axil_outputs
   port_budget $core_mean 2000 2000 {test_mode scan_en scan_in[*]} {scan_out[*]}
 } else {
   # frontier
@@ -106,8 +105,7 @@ if {$mode eq "shift"} {
   port_budget $core_mean 470 470 {nf_tready} {nf_tvalid nf_tdata[*] nf_tlast}
 
   # AXI4-Lite, against the forwarded clock at its pin
-  set axil_output_budget 850
-  port_budget {-clock lite_clk_out} 850 $axil_output_budget $axil_inputs $axil_outputs
+  port_budget {-clock lite_clk_out} 850 850 $axil_inputs $axil_outputs
 
   # test
   port_budget $core_mean 380 470 {test_mode scan_en scan_in[*]} {scan_out[*]}
@@ -122,12 +120,14 @@ set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
 
 # The stream outputs count their port budget into the period, so the partner's registers see them
-# low within it. The AXI4-Lite master is held in the same lite reset, so its ready and valid outputs
-# need only reach their pins within the period: the bound from lite_rst_n to those ports adds their
-# output budget back. It names the ports, so the clocked paths to them keep their budget and hold.
+# low within it. The AXI4-Lite master is held in the same lite reset and samples nothing until it
+# ends, so the lite reset need only reach the AXI4-Lite ready and valid pins within the period,
+# without their 850 ps budget. The bound above would count that budget in at these ports (93 ps
+# left), and the specification allows no set_max_delay over one period, so these five reset paths are
+# false here and scripts/flat_timing times their arrival at the pins against 943 ps. The clocked
+# paths to the same ports keep their budget and hold.
 set lite_closed {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
-set_max_delay [expr {943 + $axil_output_budget}] -ignore_clock_latency -from [get_ports lite_rst_n] \
-  -to [get_ports $lite_closed]
+set_false_path -setup -from [get_ports lite_rst_n] -to [get_ports $lite_closed]
 
 # Release is retimed by the synchronizers, so no hold relation exists at the reset ports.
 set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]

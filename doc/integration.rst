@@ -217,14 +217,17 @@ constraints. Setup uncertainty is 28 ps and hold uncertainty 10 ps.
 
 The 943 ps on the reset ports bounds their assertion, through the
 synchronizers' clear arcs, to every register that a synchronizer's output
-reaches, to ``fr_tready``, ``tl_tready`` and ``nf_tvalid`` with their output
-budgets counted in, and to the pins of the AXI4-Lite ready and valid outputs.
-The AXI4-Lite master is held in the same lite reset, so the bound from
-``lite_rst_n`` to those five ports adds their output budget back (943 + 850
-ps in functional mode). The clocked paths to the same ports keep their 850 ps
-budget and their hold check. OpenSTA follows a clear arc only with
-``sta_preset_clear_arcs_enabled`` set, which the block constraints and the
-hand-off SDC do.
+reaches and to ``fr_tready``, ``tl_tready`` and ``nf_tvalid`` with their output
+budgets counted in. The AXI4-Lite master is held in the same lite reset, so
+``lite_rst_n`` need only reach the pins of the AXI4-Lite ready and valid
+outputs within the period, without their 850 ps budget. Counted against the
+budget, the bound would leave 93 ps, and the specification allows no
+``set_max_delay`` over one period, so the block constraints and the hand-off SDC set these five reset
+paths false for setup, and the project's flat timing script times their
+arrival at the pins against 943 ps. The clocked paths to the same ports keep
+their 850 ps budget and their hold check. OpenSTA follows a clear arc only
+with ``sta_preset_clear_arcs_enabled`` set, which the block constraints and
+the hand-off SDC do.
 
 In shift mode ``core_clk`` runs at 5,000 ps and every port has 2,000 ps in
 and out. The block constraints take the reference edge from the

@@ -17,9 +17,13 @@ SKEW_LIMIT = 100.0
 SLEW_LIMIT = 320.0
 SCAN_ENABLE = ("scan_enable_pins", "scan_enable_slew_ps", "scan_enable_setup_ps", "scan_enable_hold_ps")
 
-# Outputs that each reset closes without a clock edge, timed in func mode from the reset port
+# Outputs that each reset closes without a clock edge, timed in func mode from the reset port. The
+# constraints bound core_rst_n with the stream budgets counted in, and the slack is judged. The
+# AXI4-Lite master is held in the same lite reset, so lite_rst_n's arrival at the pins is judged
+# against the period.
 RESET_GATED = {"core_rst_n": ("fr_tready", "tl_tready", "nf_tvalid"),
                "lite_rst_n": ("axil_awready", "axil_wready", "axil_bvalid", "axil_arready", "axil_rvalid")}
+RESET_ARRIVAL_LIMIT = {"lite_rst_n": 943.0}
 
 # ASAP7's clock gate gives its falling arc a condition on ENA and SE. With either held at 1 by case
 # analysis, OpenSTA then passes no rising edge and the gated flops lose their clock, so the session
@@ -155,6 +159,10 @@ def judge(mode, corner, code, log, figures):
                     problems.append(f"no result for the reset path {reset} to {output}")
                 elif found[0] == "none":
                     problems.append(f"no timed path from {reset} to {output}")
+                elif reset in RESET_ARRIVAL_LIMIT:
+                    if float(found[1]) > RESET_ARRIVAL_LIMIT[reset]:
+                        problems.append(f"{reset} to {output} arrives at {float(found[1]):.1f} ps, "
+                                        f"limit {RESET_ARRIVAL_LIMIT[reset]:.0f}")
                 elif float(found[0]) < 0:
                     problems.append(f"{reset} to {output} slack {float(found[0]):.1f} ps")
     if figures["unclocked_flops"]:
@@ -231,6 +239,9 @@ def main():
         for (reset, output), found in sorted(figures["resets"].items()):
             if found[0] == "none":
                 print(f"{mode:6} {corner:6} {reset} to {output}: no path")
+            elif reset in RESET_ARRIVAL_LIMIT:
+                print(f"{mode:6} {corner:6} {reset} to {output}: arrival {float(found[1]):.1f} ps, "
+                      f"limit {RESET_ARRIVAL_LIMIT[reset]:.0f} ps at the pin")
             else:
                 print(f"{mode:6} {corner:6} {reset} to {output}: arrival {float(found[1]):.1f} ps, "
                       f"slack {float(found[0]):.1f} ps")

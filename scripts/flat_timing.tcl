@@ -185,24 +185,23 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
 
 # RESET ASSERTION
 # Each reset port must reach the outputs that its synchronizer gates through the clear arcs, so the
-# bound on the assertion is timed. With the arcs off the timer finds no such path.
-if {$::env(SIGNOFF_MODE) eq "func"} {
-  set gated {
-    core_rst_n {fr_tready tl_tready nf_tvalid}
-    lite_rst_n {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
-  }
-  foreach {reset outputs} $gated {
-    foreach output $outputs {
-      set paths [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max]
-      if {[llength $paths]} {
-        set path [lindex $paths 0]
-        set arrival [get_property [lindex [get_property $path points] end] arrival]
-        puts $results [format "reset_path %s %s %.1f %.1f" $reset $output [get_property $path slack] $arrival]
-      } else {
-        puts $results "reset_path $reset $output none"
-      }
+# bound on the assertion is timed. With the arcs off the timer finds no such path. core_rst_n is
+# bounded by the constraints with the stream budgets counted in; the slack is reported.
+proc time_reset_paths {reset outputs} {
+  foreach output $outputs {
+    set paths [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay max]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      puts $::results [format "reset_path %s %s %.1f %.1f" $reset $output [get_property $path slack] $arrival]
+    } else {
+      puts $::results "reset_path $reset $output none"
     }
   }
+}
+set lite_gated {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  time_reset_paths core_rst_n {fr_tready tl_tready nf_tvalid}
 }
 
 # INSERTION DELAY AND SKEW
@@ -249,5 +248,14 @@ dict for {key entries} $domains {
 }
 puts $results "flops $flops"
 puts $results "unclocked_flops [expr {$flops - $clocked}]"
+
+# LITE RESET AT THE AXI4-LITE PINS
+# The constraints leave the paths from lite_rst_n to the AXI4-Lite ready and valid outputs out of
+# setup (the master is held in the same reset), so this session takes that exception away, last, and
+# reports each arrival at the pin, which must be within one period.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  unset_path_exceptions -setup -from [get_ports lite_rst_n] -to [get_ports $lite_gated]
+  time_reset_paths lite_rst_n $lite_gated
+}
 close $results
 elapsed done
