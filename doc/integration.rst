@@ -7,8 +7,11 @@ partitions of 132.354 x 126.360 um in two rows of four, with the spine logic in
 a 30.24 um band between the rows. One clock enters (``core_clk``, 943 ps) and
 one leaves (``lite_clk_out``, the divided AXI4-Lite clock). Signals are routed
 on M2 to M7, and the supply grid uses M1, M2 and M7 to M9. The figures come from
-run r18, the signed-off build at commit ``196d12f``, unless a row names another
-run. The slice's layout in r18 is that of r15, the build of release 1.0.
+run r18, the build at commit ``196d12f``, unless a row names another run. r19,
+the signed-off build at commit ``d4a7e4a``, changed only the engine's
+constraints, gave the same layout, and its sign-off and flat timing figures
+equal r18's. The slice's layout in r18 and r19 is that of r15, the build of
+release 1.0.
 Ports and registers are specified in the Macon-SPMV interface note.
 
 Outline and pins
@@ -511,6 +514,6 @@ What was not run
   over both levels, the project's own script, stands in for the slice views
   at the engine level, and no check reads the engine's views.
 * Release 1.0 (r16) judged the build of r15 at commit ``3f0c2d9``. No release
-  run and no ``make handoff`` were made on r18's build, whose engine differs
-  from r15's in the AXI4-Lite reset gate, the reset bound and the hold-fix
-  stage.
+  run and no ``make handoff`` were made on the build of r18 or r19, whose
+  engine differs from r15's in the AXI4-Lite reset gate, the reset
+  constraints and the hold-fix stage.

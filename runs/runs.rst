@@ -195,9 +195,18 @@ Runs
      - 0
      - 0 router markers at both levels, also after the engine's hold fix; DRC clean (sampled windows)
      - slice 5,873.4, engine top 5,082.9
+   * - r19
+     - engine again from synthesis, constraints only: clocked paths to the AXI4-Lite ready and valid outputs timed
+     - whole sign-off runs with ``--record``, own scripts
+     - slice +53.4, engine +8.0
+     - 0
+     - slice +14.9, engine +4.5 (FF, extracted)
+     - 0
+     - DRC clean (sampled windows); layout equal to r18's
+     - slice 5,873.4, engine top 5,082.9
 
 Slack is setup at SS in the functional mode, with 5% derates and 28 ps of
-uncertainty. Each run has a record beside this table (``r01`` to ``r18``).
+uncertainty. Each run has a record beside this table (``r01`` to ``r19``).
 ``r05_mutants.rst`` and ``r06_mutants_coverage.rst`` record the mutant and
 coverage runs, and ``signoff.csv`` holds the figures of the last whole
 ``signoff run --record`` of each level.

@@ -15,7 +15,7 @@ spmv_engine,period_ns,0.943
 spmv_engine,power_mw,556.49
 spmv_engine,setup_slack_ns,0.007952
 spmv_engine,synth_cells,29959
-spmv_engine,timed_endpoints,36805
+spmv_engine,timed_endpoints,36810
 spmv_engine,wire_length_um,400156
 spmv_slice,bench_cycles,9339
 spmv_slice,bench_first_product_cycles,5

@@ -51,7 +51,8 @@ foreach line $lines {
 
 # write_sdc gives values in the units of the first Liberty file read, which are the kit's (ps and fF),
 # and says nothing of them. set_units makes a reader with other units warn.
-# write_sdc leaves out the timer setting that the reset bound needs, so the copy carries it again.
+# write_sdc writes the timer setting that the reset bound needs only at the end of its file, so the
+# copy also sets it at the top.
 set stream [open $out w]
 puts $stream "set_units -time ps -capacitance fF"
 if {$::sta_preset_clear_arcs_enabled} {

@@ -13,42 +13,45 @@ AXI4-Lite on a divided clock.
 
 ## Targets and results
 
-The figures come from r18, a build of both levels with `build/` empty at the
-flow inputs of commit `196d12f` (`make slice-final`, `make engine-final`, each
-level's whole sign-off run with `--record`, and `make signoff-scripts
-CHECK_STAGE=final`), unless a row names another run. r18 changed the engine's
-RTL, constraints and hold-fix stage. The slice's layout and figures equal r15's.
-r16 is release 1.0, `signoff run --release` at both levels on r15's build at
-commit `3f0c2d9`, before those changes.
+The figures come from r19, unless a row names another run. r19 built the
+engine again from synthesis at the flow inputs of commit `d4a7e4a` (`make
+engine-final`) on the slice of r18, whose stages did not run again, and ran
+each level's whole sign-off run with `--record` and `make signoff-scripts
+CHECK_STAGE=final`. r19 changed only the engine's constraints, and its routed
+engine equals r18's, which was built from an empty `build/` at the flow inputs
+of commit `196d12f`. The slice's layout and figures equal r15's. r16 is
+release 1.0, `signoff run --release` at both levels on r15's build at commit
+`3f0c2d9`, before the changes of r18 and r19.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice, routed and extracted: setup at SS, hold at FF | not negative | +53.4 ps, +14.9 ps | r18 |
-| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +8.0 ps, +4.5 ps | r18 |
-| Shift mode, setup at SS, `scan_en` free: slice / engine | not negative | +2,578.2 / +549.9 ps (engine: `core_rst_n` assertion bound) | r18 |
-| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +12.5 / +124.7 / +184.9 ps | r18, `make signoff-scripts` |
-| Flat timing, hold at SS / TT / FF, both modes | not negative | +25.1 / +11.8 / +4.5 ps | r18 |
-| Reset assertion, port to each gated ready or valid output, flat at SS | at most 943 ps (stream outputs with their budget) | slack +18.8 ps (`nf_tvalid`) to +619.6 ps, all eight timed | r18, `flat_timing` |
-| Flat, `scan_en` to all 55,413 SE pins at SS: setup, hold, slew | not negative, at most 320 ps | +2,077.2 ps, +227.6 ps, 61.8 ps | r18 |
-| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 459.3 to 506.5 ps (SRAM clock pins to 507.0 ps) | r18 |
-| lite_clk insertion, flat at SS | at most 714 ps | 469.0 to 473.8 ps | r18 |
-| Skew per domain over every flop of both levels, flat | at most 100 ps | core 47.2 ps at SS, 56.5 ps at FF; lite 4.8 ps | r18 |
-| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r18 |
-| Slice SIGNOFF | PASS | **PASS** (28 checks) | r18 |
-| Engine SIGNOFF | PASS | **PASS** (29 checks) | r18 |
-| Release bars, `signoff run --release`: slice / engine | PASS, nothing open | **PASS** (29 checks) / **PASS** (30 checks) on r15's build; not run on r18's | r16, release 1.0 |
+| Slice, routed and extracted: setup at SS, hold at FF | not negative | +53.4 ps, +14.9 ps | r19 |
+| Engine top, routed and extracted: setup at SS, hold at FF | not negative | +8.0 ps, +4.5 ps | r19 |
+| Shift mode, setup at SS, `scan_en` free: slice / engine | not negative | +2,578.2 / +549.9 ps (engine: `core_rst_n` assertion bound) | r19 |
+| Flat timing over both levels, func mode: setup at SS / TT / FF | not negative | +12.5 / +124.7 / +184.9 ps | r19, `make signoff-scripts` |
+| Flat timing, hold at SS / TT / FF, both modes | not negative | +25.1 / +11.8 / +4.5 ps | r19 |
+| Reset assertion, flat at SS: `core_rst_n` to each gated stream output; `lite_rst_n` to each AXI4-Lite ready and valid pin | at most 943 ps, the stream outputs with their budget; at most 943 ps at the pin | slack +18.8 ps (`nf_tvalid`) to +98.7 ps; arrival 394.6 to 472.7 ps, all eight timed | r19, `flat_timing` |
+| Every engine output but the forwarded clock, flat, both modes at SS / TT / FF: a clocked setup and hold path | timed, not negative | 123 outputs timed in all six sessions (`axil_bresp[0]` and `axil_rresp[0]` are tied low); AXI4-Lite ready and valid: setup +713.1 ps at SS, hold +32.9 ps at FF | r19, `flat_timing` |
+| Flat, `scan_en` to all 55,413 SE pins at SS: setup, hold, slew | not negative, at most 320 ps | +2,077.2 ps, +227.6 ps, 61.8 ps | r19 |
+| core_clk insertion, pin to flop, flat at SS | at most 595 ps | 459.3 to 506.5 ps (SRAM clock pins to 507.0 ps) | r19 |
+| lite_clk insertion, flat at SS | at most 714 ps | 469.0 to 473.8 ps | r19 |
+| Skew per domain over every flop of both levels, flat | at most 100 ps | core 47.2 ps at SS, 56.5 ps at FF; lite 4.8 ps | r19 |
+| Static IR drop on VDD, slice / top grid | 1.0% / 2.0% | 0.38% / 0.87% (estimates) | r19 |
+| Slice SIGNOFF | PASS | **PASS** (28 checks) | r19 |
+| Engine SIGNOFF | PASS | **PASS** (29 checks) | r19 |
+| Release bars, `signoff run --release`: slice / engine | PASS, nothing open | **PASS** (29 checks) / **PASS** (30 checks) on r15's build; not run on r18's or r19's | r16, release 1.0 |
 | First product, F0 to the sort network | at most 6 cycles | 5 in all 48 probes | bench `test=probe` |
 | Lane rate over the saturated window | at least 1.0 | 1.000 | bench `test=workload` |
-| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r18 |
-| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 29,959 | r18 |
-| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r18, `goals` |
-| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r18, `check_engine_floorplan` |
-| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r18, `check-scan-slice`, `check-scan-engine` |
-| SLVT share | at most 35% of cells | 4.4% slice, 7.7% top, 4.7% engine with slices | r18, `check_vt_mix` |
-| 256x64 macro instances | none | none | r18, `check-no-256x64` |
-| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 96.7% (29 of 30) / 95% (19 of 20) | r18 |
-| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r18 |
-| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r18 |
+| Next-frontier rate, in a level and after a stall | one beat per cycle | 1.000 (`FIGURE nf_rate`) | bench `test=workload`, r19 |
+| Cells after synthesis, slice / top | estimate 26,000 / 16,000, corrected plan about 37,500 (LANES = 3) / about 30,000 | 37,549 / 29,959 | r19 |
+| Die area, slice / engine | at most 16,750 / 160,200 um2 | 16,724.3 um2 (132.354 x 126.360 um) / 160,117.4 um2 (565.866 x 282.960 um) | r19, `goals` |
+| Engine outline | 2:1, channels at most 12 um | 565.9 x 283.0 um, channels 11.934 um | r19, `check_engine_floorplan` |
+| Scan shift through every chain, final netlists | every bit | slice 4 chains, engine 16 chains (55,413 scan flops), PASS | r19, `check-scan-slice`, `check-scan-engine` |
+| SLVT share | at most 35% of cells | 4.4% slice, 7.7% top, 4.7% engine with slices | r19, `check_vt_mix` |
+| 256x64 macro instances | none | none | r19, `check-no-256x64` |
+| Mutants caught, all / control logic | at least 85% / 70% | engine 90% (27 of 30) / 100% (20 of 20); slice configuration 96.7% (29 of 30) / 95% (19 of 20) | r19 |
+| Coverage, lines and branches | at least 90% | 100% at both levels, no exclusion: engine 888 of 888 lines, 391 of 391 branches; slice 543 of 543, 228 of 228 | r19 |
+| Power at TT (workload activity) | record only | slice 67.7 mW, engine 556.5 mW (estimates) | r19 |
 
 Figures marked as estimates rest on the kit's fakeram views, which are
 characterized at one typical point. How the flat figures and cell counts are
@@ -57,19 +60,22 @@ every corner, budgets, resets, grid and power) are in `doc/integration.rst`.
 
 ## Status
 
-Both levels are **signed off** on the build of r18 (`runs/r18_reset_port.rst`):
-`SIGNOFF PASS spmv_slice: 28 passed` and `SIGNOFF PASS spmv_engine: 29
-passed`, the die-area goals included, with `signoff/pending` empty, and
-`signoff-scripts: PASS` on the same netlists. r18 ran the targets that `make
-signoff` chains one at a time, at the pinned 12 threads, from an empty
-`build/`. The RTL changed after release 1.0 for one failing test (the AXI4-Lite
-port in a core reset, `doc/notes.rst`), the engine's reset constraints now
-reach through the synchronizers, and the engine's hold-fix stage also mends
-slew.
+Both levels are **signed off** on the build of r19
+(`runs/r19_axil_port_paths.rst`): `SIGNOFF PASS spmv_slice: 28 passed` and
+`SIGNOFF PASS spmv_engine: 29 passed`, the die-area goals included, with
+`signoff/pending` empty, and `signoff-scripts: PASS` on the same netlists. r19
+ran the targets that `make signoff` chains one at a time, at the pinned 12
+threads; its engine layout is that of r18, built from an empty `build/`. The
+RTL changed after release 1.0 for one failing test (the AXI4-Lite port in a
+core reset, `doc/notes.rst`), the engine's reset constraints reach through the
+synchronizers, and the engine's hold-fix stage also mends slew (r18). The
+reset of the AXI4-Lite ready and valid outputs is timed at their pins by the
+flat timing script, and the clocked paths to them against their budget by the
+sign-off and the flat timing (r19).
 
 **Release 1.0 is commit `3f0c2d9`** (`runs/r16_release.rst`). Its release runs
 and `make handoff` were made on r15's build. No release run has been made on
-r18's build, so release 1.0 does not have these changes.
+the build of r18 or r19, so release 1.0 does not have these changes.
 
 ## Open items
 
@@ -82,9 +88,13 @@ r18's build, so release 1.0 does not have these changes.
   would apply there too.
 - Worst hold: the engine's +4.5 ps at FF is a scan link in the spine, repaired
   to 10 ps on estimated wires (r14, r18).
-- Reset bound on the AXI4-Lite outputs: the bound ends at their output buffers,
-  and OpenSTA warns at each constraint read that those pins are not valid
-  endpoints (STA-1551, five lines) before it times them as internal endpoints.
+- Reset bound on the AXI4-Lite outputs: the sign-off timing leaves the paths
+  from `lite_rst_n` to the AXI4-Lite ready and valid pins out of setup, since
+  a bound at the ports would count in their 850 ps budget and none may exceed
+  943 ps. `scripts/flat_timing` times their arrival at the pins against 943 ps
+  instead (r19). The bound from `core_rst_n` also covers paths into the D
+  inputs of flops that the reset pipeline clears a cycle later; it
+  over-constrains them, and they meet it.
 - Mutants: in the engine's draw, mutant 15 (a row-index SRAM enable held on)
   survives, because the `design` check refuses a bench that reaches inside the
   design (r10). Mutants 0 and 7 are equivalent by reasoning (r06). Mutant 13
@@ -95,7 +105,8 @@ r18's build, so release 1.0 does not have these changes.
   port shows them under the interface note (r17, r18).
 - `make engine-ir` reads a slice power file that only the placed slice views
   write, so it fails on the routed views. It is not part of `make signoff`.
-- No `signoff run --release` and no `make handoff` were run on r18's build.
+- No `signoff run --release` and no `make handoff` were run on the build of
+  r18 or r19.
 
 ## Tools
 
